@@ -1,0 +1,458 @@
+Aalenian-PCC specification
+==========================
+
+Aalenian-PCC finds an IEEE 802.15.4 HRP UWB preamble whose ternary code and mean PRF are not known. It folds the
+incoming samples modulo the symbol length of both PRFs, correlates two consecutive folds against all 24 preamble
+codes at every code phase and sample offset, and raises ``wake`` when the peak of one code stands out of that code's
+noise mean. The block is one flat level, ``pcc``, in ASAP7. The core runs at 1.06 GHz from the PLL at full rate and at
+499.2 MHz from the ADC clock in listen mode. It holds six fakeram_256x64 SRAMs and ``N_CORR`` correlator cells.
+
+Ports, registers and the behaviour seen at them are in the interface specification (doc/interface.rst). This
+document specifies the function, the schedule, the pipeline, clocking, resets, crossings and the floorplan, and derives
+the main sizes and budgets.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Ingress
+     - ``pcc_ingress``, ``pcc_adc_fifo``
+     - clk_adc
+     - registers ``adc_data`` and ``adc_valid``, marks lost sample time, writes an 8-word asynchronous FIFO
+   * - Fold engine
+     - ``pcc_fold``
+     - clk_core
+     - sample and bin counters, read-modify-write of four bins a word, buffer rotation, SRAM port sharing
+   * - Fold buffers
+     - ``pcc_fold_ram`` (x6)
+     - clk_core
+     - wrappers of fakeram_256x64: buffers f16_0 to f16_2 (length-31 codes) and f64_0 to f64_2 (length-127 codes)
+   * - Sweep sequencer
+     - ``pcc_sweep``, ``pcc_code_rom``
+     - clk_core
+     - task and pass schedule, fold read addresses, code ROM, shadow loads and feed streams
+   * - Broadcast
+     - ``pcc_broadcast``
+     - clk_core
+     - root register and three register stages to every cell: 32 data bits, chips and pass control
+   * - Correlator
+     - ``pcc_lane``, ``pcc_corr_cell``
+     - clk_core
+     - 32 cells a lane, each with a code chain stage, a shadow stage, four 14-bit accumulators and a 56-bit result register
+   * - Statistic
+     - ``pcc_stat``
+     - clk_core
+     - one per lane: approximate magnitudes of both folds' sums and their product
+   * - CFAR
+     - ``pcc_cfar``
+     - clk_core
+     - per code: peak with its phase and offset, sum of scores, hypothesis count, threshold test, best code
+   * - Core configuration
+     - ``pcc_core_cfg``
+     - clk_core
+     - core side of the configuration and result crossings
+   * - Registers
+     - ``pcc_regs``
+     - clk_reg
+     - request/acknowledge port, configuration, results and status, ``wake``
+   * - Clocking
+     - ``pcc_clocks``
+     - all
+     - glitch-free core clock selector, test clock muxes, reset synchronizers
+
+Kit cells are used only behind wrappers: ``pcc_clock_gate`` (ICG), ``pcc_clock_or3``, ``pcc_clock_mux``, ``pcc_sync``
+(two-flop synchronizer) and ``pcc_reset_sync``. The SRAM stands behind ``pcc_fold_ram``.
+
+``N_CORR`` is ``32 x LANES`` with ``LANES`` of 3, 4 or 5 (96, 128 or 160 cells). It is set by the package constant
+``PCC_LANES``, which a build may define.
+
+Samples and folds
+-----------------
+
+A sample is a 5-bit signed I and Q. Each ``adc_data`` word holds the earlier sample in bits 9:0 and the later one in bits
+19:10, I in the low five bits of each. At full rate both samples are used (998.4 Msps). In listen mode only bits 9:0 are
+used (499.2 Msps).
+
+The fold lengths ``Nb`` follow from the preamble symbol of each PRF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PRF
+     - Code length L
+     - Symbol (chips)
+     - Nb full rate
+     - Nb listen
+     - D = Nb/L full
+     - D listen
+   * - 16 MHz (codes 1 to 8)
+     - 31
+     - 496
+     - 992
+     - 496
+     - 32
+     - 16
+   * - 64 MHz (codes 9 to 24)
+     - 127
+     - 508
+     - 1016
+     - 508
+     - 8
+     - 4
+
+The samples are counted from the last restart, sample ``t = 0`` being the first sample of the first FIFO word after it.
+Both PRFs fold over common frames of ``NF = 1016 x F`` samples at full rate and ``508 x F`` in listen mode, where ``F``
+is FOLD_SYMBOLS (1 to 8, reset value 1). Frame ``k`` holds samples ``k x NF`` to ``(k + 1) x NF - 1``, and its position
+is ``u = t mod NF``.
+
+- The length-127 fold of frame ``k`` takes every sample of the frame into bin ``t mod Nb127``.
+- The length-31 fold of frame ``k`` takes the samples with ``u < F x Nb31`` into bin ``t mod Nb31`` and ignores the
+  rest of the frame. Its bins are counted from the restart, not from the frame, so that every fold of this PRF has the
+  same bin phase.
+
+Both folds of a frame therefore cover the same interval, and a sweep correlates both PRFs over the same two frames.
+A bin holds 8-bit signed I and Q. The first sample that reaches a bin in a frame is stored sign-extended; each later one
+is added with saturation to the symmetric range -127 to +127. The symmetric range keeps every correlator sum inside 14
+bits (at most 64 nonzero chips of magnitude 127, so 8,128).
+
+One SRAM word holds four consecutive bins, bin ``4a + j`` in word ``a`` at bits ``16j + 7 : 16j`` (I) and
+``16j + 15 : 16j + 8`` (Q). A fold takes 248, 254, 124 or 127 words. The engine collects four samples, reads the word
+(unless this is the first symbol of the frame for that PRF), adds and writes it back. This is at most two SRAM accesses
+in 4.25 core cycles at full rate and in 4 in listen mode. Because ``Nb``, ``NF`` and ``F x Nb31`` are multiples of four,
+a group of four samples never spans two words or two frames.
+
+Carrier offset
+~~~~~~~~~~~~~~
+
+A fold adds symbols coherently. A carrier offset ``f`` between the peers turns the signal by ``2 pi f T`` a symbol
+(``T`` the symbol period), so a fold of ``F`` symbols keeps ``|sin(pi F f T) / (F sin(pi f T))|`` of the amplitude.
+The statistic uses only the magnitude of each fold's sum, so the turn between the two folds costs nothing. Within one
+symbol the correlator adds chips over the whole period, which keeps ``|sin(pi f T) / (pi f T)|``.
+
+.. list-table:: Amplitude kept, channel 9 (7,987.2 MHz), T = 1.0176 us
+   :header-rows: 1
+
+   * - Combined offset
+     - f T
+     - Within a symbol
+     - F = 1
+     - F = 2
+     - F = 4
+   * - 10 ppm
+     - 0.081
+     - 0.989
+     - 1.000
+     - 0.968
+     - 0.876
+   * - 40 ppm
+     - 0.325
+     - 0.833
+     - 1.000
+     - 0.870
+     - 0.133
+
+FOLD_SYMBOLS therefore resets to 1. Larger values serve low channels or a known small offset.
+
+Sweep
+-----
+
+A sweep correlates the two newest unread folds of each PRF (A the older, B the newer) against all 24 codes. It is made
+of tasks, and each task of ``D`` passes, one for each sample offset ``s = 0 .. D - 1``. A pass streams the ``L`` bins
+``s, s + D, ..., s + (L - 1) D`` of both folds of one PRF, one bin a cycle, to every lane.
+
+Cell ``k`` of a lane that holds quarter ``q`` of code ``c`` tests phase ``p = 32 q + k``. Over a pass it forms
+
+``A(c, p, s) = sum over j = 0 .. L-1 of chip_c[(p + j) mod L] x foldA[s + j D]``
+
+and ``B(c, p, s)`` alike from fold B, each a complex sum held as 14-bit signed I and Q. The chips are +1, 0 or -1 and
+are those of the IEEE 802.15.4 HRP UWB PHY preamble codes (IEEE Std 802.15.4, HRP UWB PHY, tables of length-31 and
+length-127 preamble codes), code indices 1 to 8 of length 31 and 9 to 24 of length 127. Each has perfect periodic
+autocorrelation. A length-31 code has 16 nonzero chips and a length-127 code 64.
+
+Task order
+~~~~~~~~~~
+
+The length-31 codes come first. Task ``g`` of this PRF gives lane ``i`` the code ``1 + LANES x g + i`` (quarter 0), or
+leaves the lane idle when that index exceeds 8. Cells 0 to 30 are active and cell 31 is idle.
+
+The length-127 codes follow. Their 64 quarters are listed in order (code 9 quarters 0 to 3, code 10 quarters 0 to 3, and
+so on), and task ``g`` of this PRF gives lane ``i`` the quarter ``LANES x g + i``, or leaves the lane idle past the
+last. Cells 0 to 31 are active, except cell 31 of quarter 3 (phase 127 would repeat phase 0). Each code therefore scores
+exactly ``H = L x D`` hypotheses: 992 or 1,016 at full rate, 496 or 508 in listen mode.
+
+Code chain
+~~~~~~~~~~
+
+Each lane has a 2-bit code chain through its cells that steps once a cycle toward cell 0, so that cell ``k`` sees chip
+``(p + j) mod L`` at step ``j`` of every pass. The chain returns to its start after ``L`` steps, so the passes of a task
+need no reload. The chip that enters the top of a lane is:
+
+- for a length-31 code, the chip leaving cell 0 of the same lane, entering cell 30;
+- for a quarter whose next quarter of the same code is in the next lane up, the chip leaving cell 0 of that lane;
+- for any other quarter (the top quarter of a code in this task), a feed stream from the code ROM, chip
+  ``(32 (q + 1) + j) mod 127`` at step ``j``.
+
+A task holds parts of at most two length-127 codes, so at most two feed streams run at once. Each lane also has a 2-bit
+shadow chain that the sequencer fills from the code ROM during the previous task, and that is copied into the chain with
+the first bin of the next task. The ROM holds 16 chips a word, and one read a cycle serves every shadow load and both
+feed streams.
+
+The chain, the feed streams and the pass control travel through the same three broadcast stages as the bins, so every
+cell sees its chip and its bin in the same cycle.
+
+Accumulation and unload
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first bin of a pass loads the four accumulators (A_I, A_Q, B_I, B_Q) with ``chip x bin``, and at the same edge the
+finished sums of the previous pass move into the cell's result register, so passes follow each other with no gap. The
+result registers of a lane then shift one result a cycle toward cell 0 and into the lane's statistic unit, cell 0 first.
+A length-31 pass unloads cells 0 to 30 in its 31 cycles; a length-127 pass unloads all 32.
+
+Statistic
+~~~~~~~~~
+
+The score of a hypothesis is the magnitude of the cross-product of its two fold sums, ``|A x conj(B)| = |A| |B|``,
+computed with an approximate magnitude:
+
+``m(I, Q) = max(|I|, |Q|) + floor(min(|I|, |Q|) / 2)``
+
+``score = m(A_I, A_Q) x m(B_I, B_Q)``
+
+``m`` lies between 1.000 and 1.118 times the true magnitude, so the score lies between 1.000 and 1.250 times
+``|A| |B|``. Both magnitudes fit in 14 unsigned bits and the score in 28.
+
+CFAR
+~~~~
+
+For each code the CFAR keeps the peak score, its phase and offset, the sum of all its scores (38 bits) and the number of
+scores. Hypotheses are taken in the order quarter, offset, cell, each ascending, and the peak moves only to a strictly
+greater score. A code passes when
+
+``16 x H x peak > THRESHOLD x sum``, and ``peak >= PEAK_FLOOR``
+
+with THRESHOLD in units of 1/16. A silent input gives zero scores and passes no code. Of the passing codes the one with
+the highest peak wins, the lower code index on a tie. The sweep then reports code, PRF, phase, offset, peak and ``H``;
+when no code passes it reports that no decision was made. THRESHOLD and PEAK_FLOOR are sampled at the start of each
+sweep.
+
+Sweep length
+~~~~~~~~~~~~
+
+A sweep takes ``ceil(8 / LANES) x D31 x 31 + ceil(64 / LANES) x D127 x 127`` cycles of passes, followed by a fixed tail
+``T_TAIL`` for the last unload, the statistic and the CFAR. It is counted in clk_core cycles from its first fold read to
+the cycle its result is ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - N_CORR
+     - Full rate (passes)
+     - Listen (passes)
+     - Full rate scaled to 128
+     - Listen scaled to 128
+   * - 3
+     - 96
+     - 2,976 + 22,352 = 25,328
+     - 1,488 + 11,176 = 12,664
+     - 18,996
+     - 9,498
+   * - 4
+     - 128
+     - 1,984 + 16,256 = 18,240
+     - 992 + 8,128 = 9,120
+     - 18,240
+     - 9,120
+   * - 5
+     - 160
+     - 1,984 + 13,208 = 15,192
+     - 992 + 6,604 = 7,596
+     - 18,990
+     - 9,495
+
+The scaled figures, with the tail, must stay under 19,100 and 9,600 cycles.
+
+Buffer rotation
+~~~~~~~~~~~~~~~
+
+Each PRF has three buffers; buffer ``i`` of both PRFs is used together, so one rotation serves both. The engine writes
+the buffer that no sweep holds. At each frame end:
+
+- with no sweep holding buffers, the written fold becomes the newest complete fold, the one before it (if complete and
+  consecutive) the second newest, and the engine moves to the third buffer;
+- while a sweep holds two buffers, the fold just written is lost and the engine starts the same buffer again, so that it
+  always holds the newest fold.
+
+A sweep starts as soon as two consecutive complete folds exist that no sweep has read, once the last write of the newer
+one is done. It holds both buffers of both PRFs until its last read, and then releases them. A restart discards every
+fold and drops the sweep in progress without a result.
+
+Decision latency
+~~~~~~~~~~~~~~~~
+
+The latency is counted from the start of the first of the two frames that the sweep decides on. With F = 1 a frame is
+1.0176 us, so the pair is complete after 2.035 us and the sweep adds its length. At 128 correlators this is 2.035 +
+17.3 = 19.3 us at full rate and 2.035 + 18.3 = 20.3 us in listen mode, 19 and 20 symbol periods against the 27 allowed.
+At 96 correlators the listen sweep takes 25.4 us, and the decision 27.4 us (27 symbols), which the requirements accept
+for the smaller array. A preamble that starts after the first frame of a pair has begun can be missed by that sweep, so
+the worst case over arrival time is about two sweeps, near 41 symbols at 128 correlators.
+
+Restart
+~~~~~~~
+
+The fold restarts, and the sweep in progress is dropped, on any of these:
+
+- a FIFO word marked as following lost sample time (a gap in ``adc_valid``, a word dropped at a full FIFO, or the first
+  word after an ingress or core reset);
+- a completed switch of the core clock;
+- a change of FOLD_SYMBOLS.
+
+Pipeline and budgets at SS, 0.63 V, 100 C
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Budget
+   * - fold read address to SRAM
+     - 1
+     - 943 ps
+   * - SRAM clock to output (218 ps and 10% derate), buffer and bin select, root register
+     - 1
+     - about 400 ps
+   * - root to lane stage, lane stage to group stage (8 cells), group stage to accumulator
+     - 3
+     - at most 100 um of wire a stage
+   * - fold address to accumulate
+     - 5
+     - the same for every cell
+   * - chip select and 14-bit add loop
+     - 1
+     - about 450 ps with scan flop, OCV and uncertainty
+   * - magnitudes and product
+     - 3
+     - pipelined
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+   * - clk_pll
+     - port ``clk_pll``
+     - 0.943 ns
+     - 28 ps
+   * - clk_adc
+     - port ``clk_adc``
+     - 2.003 ns
+     - 60 ps
+   * - clk_core
+     - output of the core clock selector
+     - as its master
+     - as its master
+   * - clk_reg
+     - port ``clk_reg``
+     - 10 ns
+     - 300 ps
+   * - scan_clk
+     - port ``scan_clk``
+     - 10 ns
+     - 300 ps
+
+Hold uncertainty is 8 ps on every clock.
+
+The core clock selector is three clock gates, on clk_pll, clk_adc and scan_clk, into one OR3. The enable of the clk_pll
+gate is a register clocked by clk_pll and that of the clk_adc gate a register clocked by clk_adc. Each is set only after
+the other side's enable, synchronized into its own domain, has been seen low, so that one gate always stops before the
+other starts and the switch is glitch-free. The scan_clk gate is enabled by ``scan_mode``, and ``scan_mode`` clears both
+functional enables asynchronously; a clock gate's latch turns an enable that falls while its clock is low into no
+pulse at all. The selector registers are reset by the core reset only. The clk_adc enable resets to on, so that clk_core
+runs during and after a core reset in listen mode. The mode requested by the register port reaches both sides through
+synchronizers, and a switch in either direction needs clk_pll running.
+
+The ingress clock and the register clock each pass a test mux that selects scan_clk in scan mode, so that every scan
+flop shifts on scan_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core master
+     - Clocks defined
+     - Held by case analysis
+   * - func
+     - clk_pll
+     - clk_pll, clk_adc, clk_reg, clk_core
+     - ``scan_mode`` 0, ``scan_en`` 0, selector on clk_pll
+   * - listen
+     - clk_adc
+     - clk_adc, clk_pll (selector registers only), clk_reg, clk_core
+     - ``scan_mode`` 0, ``scan_en`` 0, selector on clk_adc
+   * - shift
+     - scan_clk
+     - scan_clk, clk_core, and clk_pll and clk_adc for the selector registers
+     - ``scan_mode`` 1
+
+In shift, ``scan_en`` is a timed input on scan_clk, so the enable net, shift paths and capture paths are timed at 10 ns.
+The flow's own SDC leaves ``scan_en`` free, so that hold is repaired on chain hops between the short ingress and register
+roots and the clk_core tree. In listen mode the FIFO paths from clk_adc to clk_core are timed as synchronous 2.0 ns paths.
+
+The insertion budget of clk_core, from either source port to any sink, is 350 ps: selector 50, trunk 90, tree 180 and
+30 of margin, with 80 ps of skew. The selector, the trunks and the top of the tree use SLVT cells and route on M5 and
+above.
+
+Resets and crossings
+--------------------
+
+``rst_adc_n``, ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through a reset synchronizer
+in their own domain. Only the reset synchronizers and the clock selector registers have an asynchronous reset, because
+no ASAP7 scan flop has one. Control registers reset synchronously; datapath registers that are loaded before use have
+no reset.
+
+Crossings use three schemes:
+
+- two-flop synchronizers for single bits, the FIFO's Gray pointers and the toggles of held data;
+- qualified data: FIFO words, configuration and results are held stable in registers while a synchronized toggle
+  announces them;
+- reset synchronizers.
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one period of the faster clock, with
+``set_false_path -hold``.
+
+A reset of either FIFO side empties the whole FIFO: each side's reset, synchronized into the other side, clears that
+side's pointer. Each side's reset also reaches the receiving side of every toggle crossing, so the receiver follows the
+sender's toggle without raising an event while either side is in reset. The register side sends the whole configuration
+after its own reset and after each core reset, once both are out of reset.
+
+Floorplan
+---------
+
+The core is a 1.3:1 rectangle sized for 47% utilization (cells, taps and macros over the core) from the synthesized
+area after scan insertion. A keep-out of 20 x 24 um for the PLL sits at the southeast corner of the core, with a
+placement blockage and routing blockages on M1 to M4.
+
+The six SRAMs (16.72 x 42.0 um each) stand in two columns of three in the west third, with their pin edges facing a
+shared channel: the length-31 column, mirrored, on the west and the length-127 column on the east. The fold engine,
+the buffer select and the broadcast root sit in that channel, and the ingress and FIFO between the west pins and the
+first column. The lanes fill the east two thirds as horizontal bands, lane 0 at the top and the last lane at the bottom,
+shortened by the keep-out. The statistic units sit at the unload ends of the lanes, and the CFAR and registers near the
+north edge. The core clock selector sits at the centroid of the clk_core sinks.
+
+Pins: the ADC interface on the west edge, clk_pll on the south edge beside the keep-out, and the register port, wake,
+``rst_core_n`` and scan on the north edge. Signals and clocks route on M1 to M7. The SRAMs block M1 to M4, so signals
+cross them on M5 to M7.
+
+The power grid has M1 and M2 rails and straps on M5 and above, with straps over the SRAMs' M4 supply pins.
