@@ -1,0 +1,36 @@
+# full rate: clk_core runs from clk_pll; shared by the func mode and the flow
+
+create_clock -name clk_pll -period 943 [get_ports clk_pll]
+create_clock -name clk_adc -period 2003 [get_ports clk_adc]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+create_generated_clock -name clk_core -source [get_ports clk_pll] -master_clock clk_pll -divide_by 1 \
+  [get_pins u_clocks.u_core_or.u_cell/Y]
+
+set_clock_uncertainty -setup 28 [get_clocks {clk_pll clk_core}]
+set_clock_uncertainty -setup 60 [get_clocks clk_adc]
+set_clock_uncertainty -setup 300 [get_clocks {clk_reg scan_clk}]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# functional clocks through the test muxes, scan_clk gate shut
+set_case_analysis 0 [get_ports scan_mode]
+# the selector is held on clk_pll by shutting the clk_adc gate alone, because a clock gate whose
+# enable is held at 1 passes no rising edge in the timer
+set_case_analysis 0 [get_pins u_clocks.u_gate_adc.u_cell/ENA]
+
+source constraints/pcc_derates.sdc
+
+set port_clock(adc) clk_adc
+set port_clock(reg) clk_reg
+set adc_budget 1000
+source constraints/pcc_ports.sdc
+
+source constraints/pcc_resets.sdc
+
+# ingress, register port and the clk_adc side of the selector are asynchronous to the core and to
+# clk_pll; every crossing is a synchronizer or data held under one, bounded by a clk_pll period
+set_max_delay -ignore_clock_latency 943 -from [get_clocks {clk_adc clk_reg}] -to [get_clocks {clk_pll clk_core}]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks {clk_pll clk_core}] -to [get_clocks {clk_adc clk_reg}]
+# asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks {clk_adc clk_reg}] -to [get_clocks {clk_pll clk_core}]
+set_false_path -hold -from [get_clocks {clk_pll clk_core}] -to [get_clocks {clk_adc clk_reg}]
