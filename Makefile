@@ -1,0 +1,57 @@
+include tools/tools.mk
+
+BLOCK := pcc
+BUILD := build/$(BLOCK)
+LOGS := $(BUILD)/logs
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+FLOW := flow/common.tcl flow/pcc/setup.tcl
+export PCC_BUILD := $(BUILD)
+
+.PHONY: synth floorplan place grt early FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/5_place.def
+grt: $(BUILD)/6_grt.odb
+early: build/signoff/$(BLOCK).early/report.json
+
+# content stamps: BUILD/NAME.md5 is rewritten only when the content of its inputs changed, so a
+# fresh checkout rebuilds once and a touched but unchanged file rebuilds nothing
+define stamp
+$(BUILD)/$(1).md5: FORCE | $(3)
+	@mkdir -p $(BUILD) $(LOGS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl tools/tools.mk $(SDC)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FLOW) flow/pcc/floorplan.tcl $(SDC),$(BUILD)/synth.v))
+$(eval $(call stamp,scan,$(BUILD)/1_floorplan.odb $(FLOW) flow/pcc/scan.tcl,$(BUILD)/1_floorplan.odb))
+$(eval $(call stamp,global,$(BUILD)/2_scan.odb $(FLOW) flow/pcc/place.tcl $(SDC),$(BUILD)/2_scan.odb))
+$(eval $(call stamp,repair,$(BUILD)/3_global.odb $(FLOW) flow/pcc/repair.tcl $(SDC),$(BUILD)/3_global.odb))
+$(eval $(call stamp,detail,$(BUILD)/4_repair.odb $(FLOW) flow/pcc/detail.tcl $(SDC),$(BUILD)/4_repair.odb))
+$(eval $(call stamp,grt,$(BUILD)/5_place.odb $(FLOW) flow/pcc/grt.tcl $(SDC),$(BUILD)/5_place.odb))
+$(eval $(call stamp,early,$(BUILD)/5_place.def $(SDC) signoff/$(BLOCK).toml,$(BUILD)/5_place.def))
+
+$(BUILD)/synth.v: $(BUILD)/synth.md5
+	$(SYNTHESIZE) $(BUILD) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; false; }
+	@grep -h "FLOW-040" $(LOGS)/synth.log || true
+
+# one stage: run its script, keep the log, show the tail on failure
+define stage
+$(BUILD)/$(1).odb: $(BUILD)/$(2).md5 | $(4)
+	$(LAYOUT) flow/pcc/$(3).tcl > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; false; }
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,floorplan,$(BUILD)/synth.v))
+$(eval $(call stage,2_scan,scan,scan,$(BUILD)/1_floorplan.odb))
+$(eval $(call stage,3_global,global,place,$(BUILD)/2_scan.odb))
+$(eval $(call stage,4_repair,repair,repair,$(BUILD)/3_global.odb))
+$(eval $(call stage,5_place,detail,detail,$(BUILD)/4_repair.odb))
+$(eval $(call stage,6_grt,grt,grt,$(BUILD)/5_place.odb))
+
+$(BUILD)/5_place.def: $(BUILD)/5_place.odb
+
+build/signoff/$(BLOCK).early/report.json: $(BUILD)/early.md5 | $(BUILD)/5_place.def
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/5_place.def --out build/signoff/$(BLOCK).early

@@ -1,0 +1,42 @@
+source flow/pcc/setup.tcl
+load_stage 1_floorplan
+
+# swap each flop for its scan twin; DFFHQN and SDFH both drive QN, so the data keep their polarity.
+# scan_en goes to every SE; SI takes the flop's own output until the chains are stitched.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set twin [scan_twin [[$inst getMaster] getName]]
+  if {$twin eq ""} continue
+  set name [$inst getName]
+  set nets [dict create]
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  set hold [dict get $nets QN]
+  if {$hold eq "NULL"} { set hold [dict get $nets D] }
+  [$scan_flop findITerm SI] connect $hold
+  incr swapped
+}
+global_connect
+
+set left 0
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr left }
+}
+puts "scan: $swapped flops swapped, $left flops without a scan twin"
+report_design_area
+save_stage 2_scan

@@ -1,0 +1,20 @@
+source flow/common.tcl
+
+set build [expr {[info exists ::env(PCC_BUILD)] ? $::env(PCC_BUILD) : "build/pcc"}]
+
+set settings [dict create \
+  utilization 0.47 \
+  aspect 1.3 \
+  core_margin 3.0 \
+  keepout {20.0 24.0} \
+  macro_master fakeram_256x64 \
+  macro_halo 2.0 \
+  west_gap 10.0 \
+  tap_distance 25 \
+  signal_layers M1-M7 \
+  clock_layers M4-M7 \
+  pin_layers {M4 M5} \
+  pins_west {clk_adc rst_adc_n adc_valid adc_data*} \
+  pins_south {clk_pll} \
+  pins_north {reg_* wake rst_core_n rst_reg_n clk_reg scan_*} \
+  place_density 0.60]
