@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a second set of cases was worked through the
+plan later. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that
+covers it. Run names are those of the testbench (tb/README.rst) and of runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Sized from the cell estimate, a 3-lane array sweeps in 25,388 cycles at full rate and 12,724 in listen mode,
+       over a throughput bound set for 128 cells.
+     - high
+     - The bounds are 19,100 and 9,600 cycles scaled to 128 cells, which cover the idle lanes of a 3- or 5-lane
+       schedule. The 27.4 us listen decision at 96 cells is stated.
+     - bench FIGURE lines and the exact sweep count for the built N_CORR; model sweep counts at 96, 128 and 160
+   * - R2
+     - A preamble that starts as a sweep starts is decided about two sweeps later, and a released pair could be swept
+       again instead of a newer one.
+     - high
+     - A sweep takes only folds that no sweep has read. Latency is counted from the start of the decided pair's first
+       frame, and the worst case over arrival time is stated.
+     - bench arrival-time run; model latency per arrival time
+   * - R3
+     - A coherent fold of four symbols at a large carrier offset on channel 9 keeps a few percent of the signal.
+     - high
+     - FOLD_SYMBOLS resets to 1, and the specification gives the amplitude kept per offset and fold length.
+     - model and bench case with 40 ppm on channel 9 at the reset value
+   * - R4
+     - Holding ``scan_en`` by case analysis in every mode leaves the enable net untimed and hides chain-hop hold.
+     - high
+     - In shift only ``scan_mode`` is held, and ``scan_en`` is timed on scan_clk. The flow's SDC leaves ``scan_en``
+       free.
+     - sign-off timing in shift; scan flush simulation on the routed netlist
+   * - R5
+     - Phase 0 of every length-127 code would be scored twice (cell 31 of quarter 3).
+     - medium
+     - Cell 31 of quarter 3 is idle and kept out of the CFAR, so every code scores exactly L x D hypotheses.
+     - model hypothesis count; bench check of RESULT.HYPOTHESES
+   * - R6
+     - A silent input makes every code pass a non-strict test, and wake rises each sweep.
+     - medium
+     - The test is strict and needs a peak of at least PEAK_FLOOR. No wake when no code passes.
+     - bench silent-input run; model case
+   * - R7
+     - A core reset alone returns the result toggle to 0, so the register side raises a stale decision, and the core
+       can run on reset configuration while the port reads programmed values.
+     - medium
+     - Each side's reset reaches the other side of every toggle crossing, and the configuration is sent again after
+       each core reset.
+     - bench core-reset run with an access right after the reset
+   * - R8
+     - An ingress reset alone drops FIFO words while the bin counters carry on, so later folds sit off the earlier ones.
+     - medium
+     - An ingress reset, a dropped word and a gap in ``adc_valid`` restart the folds and drop the sweep in progress.
+     - bench ingress-reset run expecting a correct decision afterwards
+   * - R9
+     - A core clock mux of ICG, OR2 and test mux in LVT and RVT takes 85 to 106 ps at SS, over the insertion budget.
+     - medium
+     - Three ICGs into one OR3, SLVT on selector, trunks and tree top, clocks on M5 and above, budget 50 + 90 + 180
+       ps with 30 ps of margin.
+     - the project's insertion and skew script on the routed layout, func and listen, every corner
+   * - R10
+     - The clk_adc limit named only func and listen, so shift took the catch-all 28 ps uncertainty.
+     - medium
+     - Every source clock's limit names all three modes.
+     - sign-off sdc check in shift
+   * - R11
+     - A cell ceiling of 100,000 lets a netlist three times the estimate pass the size check.
+     - medium
+     - Not changed: the ceiling allows for synthesis settings, and N_CORR keeps the placed count near 50,000. The
+       README reports the count.
+     - first synthesis count and the placed count in the README
+   * - R12
+     - With two folds of four symbols, the listen bound of 9,500 cycles decides after 27.15 symbols.
+     - medium
+     - With FOLD_SYMBOLS at 1 the decision takes two symbols plus the sweep, under 21 symbols at 128 cells.
+     - bench latency figure in listen mode
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Folds of the two PRFs ran on their own symbol lengths, so a sweep's length-31 and length-127 pairs covered
+       different times, and a strong length-31 preamble that filled only the length-127 folds was reported as a
+       length-127 code.
+     - high
+     - Both PRFs fold over common frames of 1,016 x F samples (508 x F in listen mode). The length-31 fold takes the
+       first 992 x F samples of each frame, with its bins counted from the restart so that every fold keeps the same
+       bin phase.
+     - model and bench case with a length-31 preamble starting within a pair
+   * - S2
+     - The clock selector's reset was not named, and an ingress or register reset could clear a running enable in
+       the gate's setup window.
+     - high
+     - The selector registers are reset by the core reset only, the clk_adc enable resetting to on. A register reset
+       changes the mode through a normal switch.
+     - bench ingress- and register-reset runs under traffic; mode-switch netlist simulation
+   * - S3
+     - A stopped clk_pll or scan_clk that rests high holds its gate's latch open and clk_core high.
+     - medium
+     - The interface requires both clocks low whenever stopped and scan_clk low around the fall of ``scan_mode``. The
+       integration notes repeat it, and the bench keeps them so.
+     - bench assertion on the resting level of clk_pll and scan_clk
+   * - S4
+     - After a register reset alone the core kept the old configuration while the registers read reset values.
+     - medium
+     - The register side sends the whole configuration after its own reset as well as after a core reset.
+     - bench register-reset run with non-default FOLD_SYMBOLS, THRESHOLD and PEAK_FLOOR
+   * - S5
+     - A cycle without ``adc_valid`` shifted the fold phase by two samples without a restart.
+     - medium
+     - A cycle with ``adc_valid`` low after the first valid word is lost sample time. The next word restarts the folds
+       and drops the sweep, as a dropped FIFO word does.
+     - bench gap run with a source that keeps running

@@ -1,0 +1,23 @@
+include = "signoff/pcc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/pcc/synth.v"
+def = "build/pcc/final.def"
+gds = "build/pcc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcc_func.sdc"]
+
+[[mode]]
+name = "listen"
+sdc = ["constraints/pcc_listen.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
