@@ -55,3 +55,17 @@ $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 
 build/signoff/$(BLOCK).early/report.json: $(BUILD)/early.md5 | $(BUILD)/5_place.def
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/5_place.def --out build/signoff/$(BLOCK).early
+
+# per-mode timing of the placement at the slow corner, the floorplan check and a picture
+.PHONY: modes check-floorplan picture
+modes: $(BUILD)/5_place.odb
+	for mode in func listen shift; do \
+	  PCC_MODE=$$mode $(LAYOUT) flow/pcc/report_modes.tcl > $(LOGS)/modes_$$mode.log 2>&1 || { tail -20 $(LOGS)/modes_$$mode.log; exit 1; }; \
+	  grep "^$$mode:" $(LOGS)/modes_$$mode.log; \
+	done
+
+check-floorplan: $(BUILD)/5_place.def
+	START_DEF=$(BUILD)/2_scan.def PLACED_DEF=$(BUILD)/5_place.def openroad -exit -no_splash flow/pcc/check_floorplan.tcl
+
+picture: $(BUILD)/5_place.def
+	PICTURE=doc/pcc_placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/pcc/picture.tcl

@@ -2,7 +2,8 @@ source flow/pcc/setup.tcl
 load_stage 1_floorplan
 
 # swap each flop for its scan twin; DFFHQN and SDFH both drive QN, so the data keep their polarity.
-# scan_en goes to every SE; SI takes the flop's own output until the chains are stitched.
+# scan_en goes to every SE; SI takes the flop's own output until the chains are stitched. The
+# selector's own flops on clk_pll and clk_adc never see scan_clk, so they stay plain.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -11,10 +12,17 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+set selector_clocks [lmap port {clk_pll clk_adc} { [$block findBTerm $port] getNet }]
+
 set swapped 0
+set unscanned 0
 foreach inst [$block getInsts] {
   set twin [scan_twin [[$inst getMaster] getName]]
   if {$twin eq ""} continue
+  if {[[$inst findITerm CLK] getNet] in $selector_clocks} {
+    incr unscanned
+    continue
+  }
   set name [$inst getName]
   set nets [dict create]
   foreach pin {CLK D QN} {
@@ -37,6 +45,6 @@ set left 0
 foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr left }
 }
-puts "scan: $swapped flops swapped, $left flops without a scan twin"
+puts "scan: $swapped flops swapped, $unscanned on selector clocks kept, [expr {$left - $unscanned}] without a scan twin"
 report_design_area
 save_stage 2_scan

@@ -17,4 +17,6 @@ set settings [dict create \
   pins_west {clk_adc rst_adc_n adc_valid adc_data*} \
   pins_south {clk_pll} \
   pins_north {reg_* wake rst_core_n rst_reg_n clk_reg scan_*} \
+  lane_pattern {^u_search\.g_lane\\?\[(\d+)\\?\]\.} \
+  lane_density 0.70 \
   place_density 0.60]
