@@ -1,4 +1,3 @@
-# gatesyn script: gatesyn tools/synth.tcl OUT_DIR RTL_FILES..
 lassign $argv out
 set sources [lrange $argv 1 end]
 set lanes [expr {[info exists ::env(PCC_LANES)] ? $::env(PCC_LANES) : 4}]
@@ -9,7 +8,7 @@ file mkdir $out
 
 set_thread_count $threads
 
-# slow corner, three thresholds; the SRAM view last
+# slow corner, three thresholds, the sram view last
 set libs {}
 foreach vt {LVT RVT SLVT} {
   lappend libs {*}[lsort [glob $libdir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]]
