@@ -1,0 +1,412 @@
+import numpy as np
+import pytest
+
+from pcc_codes import CODE_TEXT, chips
+from pcc_model import (Geometry, active_cells, cfar, chain_steps, choose, correlate, fold_frame, fold_words,
+                       hypothesis_order, magnitude, samples_to_words, scheduled_hypotheses, sweep, sweep_cycles,
+                       sweep_cycles_formula, sweep_pair, sweep_times, tasks, words_to_samples)
+from pcc_signal import noise, preamble, quantize, rotate
+
+FULL = Geometry(True, 1)
+LISTEN = Geometry(False, 1)
+
+
+def periodic_autocorrelation(c):
+    c = np.array(c)
+    return [int(np.dot(c, np.roll(c, k))) for k in range(len(c))]
+
+
+def code_is_perfect(c, nonzero):
+    a = periodic_autocorrelation(c)
+    return a[0] == nonzero and all(v == 0 for v in a[1:]) and np.count_nonzero(c) == nonzero
+
+
+def silent(geometry, frames=2):
+    n = frames * geometry.frame
+    return np.zeros(n, dtype=np.int64), np.zeros(n, dtype=np.int64)
+
+
+def clean_preamble(geometry, code, phase, offset, amplitude, frames=2):
+    """Single-sample pulses on I only, so the sums can be worked out by hand."""
+    n = frames * geometry.frame
+    length = geometry.length(code)
+    spacing = geometry.spacing(code)
+    c = chips(code)
+    i = np.zeros(n, dtype=np.int64)
+    for m in range((n - offset + spacing - 1) // spacing):
+        i[offset + m * spacing] = amplitude * c[(m + phase) % length]
+    return i, np.zeros(n, dtype=np.int64)
+
+
+# codes
+
+def test_code_table():
+    assert sorted(CODE_TEXT) == list(range(1, 25))
+    for index in range(1, 25):
+        assert set(CODE_TEXT[index]) <= set("+-0")
+        assert len(chips(index)) == (31 if index <= 8 else 127)
+
+
+@pytest.mark.parametrize("index", range(1, 25))
+def test_code_is_perfect(index):
+    assert code_is_perfect(chips(index), 16 if index <= 8 else 64)
+
+
+def test_perfect_check_rejects_a_changed_chip():
+    c = chips(9)
+    c[3] = -c[3]
+    assert not code_is_perfect(c, 64)
+    c = chips(2)
+    c[c.index(0)] = 1
+    assert not code_is_perfect(c, 16)
+
+
+# schedule
+
+@pytest.mark.parametrize("lanes,full,cycles", [
+    (3, True, 25328), (3, False, 12664),
+    (4, True, 18240), (4, False, 9120),
+    (5, True, 15192), (5, False, 7596),
+])
+def test_sweep_cycles(lanes, full, cycles):
+    assert sweep_cycles(lanes, full) == cycles
+    assert sweep_cycles_formula(lanes, full) == cycles
+
+
+@pytest.mark.parametrize("lanes,full,scaled", [
+    (3, True, 18996), (3, False, 9498), (5, True, 18990), (5, False, 9495),
+])
+def test_sweep_cycles_scaled_to_128(lanes, full, scaled):
+    assert sweep_cycles(lanes, full) * lanes // 4 == scaled
+
+
+@pytest.mark.parametrize("lanes", [3, 4, 5])
+@pytest.mark.parametrize("geometry", [FULL, LISTEN])
+def test_hypotheses_per_code(lanes, geometry):
+    tested = scheduled_hypotheses(lanes, geometry)
+    assert len(tested) == len(set(tested))
+    for code in range(1, 25):
+        mine = {(p, s) for c, p, s in tested if c == code}
+        assert len(mine) == geometry.hypotheses(code)
+        assert mine == {(p, s) for p in range(geometry.length(code)) for s in range(geometry.spacing(code))}
+        phases, offsets = hypothesis_order(code, geometry)
+        assert len(phases) == geometry.hypotheses(code)
+        assert set(zip(phases.tolist(), offsets.tolist())) == mine
+
+
+def test_hypothesis_counts():
+    assert [FULL.hypotheses(c) for c in (1, 9)] == [992, 1016]
+    assert [LISTEN.hypotheses(c) for c in (1, 9)] == [496, 508]
+
+
+def test_idle_cells():
+    assert list(active_cells(31, 0)) == list(range(31))
+    assert list(active_cells(127, 2)) == list(range(32))
+    assert list(active_cells(127, 3)) == list(range(31))
+    assert tasks(3)[2][1] == [(7, 0), (8, 0), None]
+    assert tasks(5)[-1][1] == [(24, 0), (24, 1), (24, 2), (24, 3), None]
+
+
+def test_cfar_order_is_quarter_offset_cell():
+    phases, offsets = hypothesis_order(10, FULL)
+    assert list(phases[:33]) == list(range(32)) + [0]
+    assert list(offsets[:33]) == [0] * 32 + [1]
+    assert phases[8 * 32] == 32 and offsets[8 * 32] == 0
+    assert phases[-1] == 126 and offsets[-1] == 7
+
+
+@pytest.mark.parametrize("lanes", [3, 4, 5])
+def test_code_chain_rules(lanes):
+    for task in tasks(lanes):
+        length, row = task
+        for step, cells in enumerate(chain_steps(lanes, task)):
+            for lane, slot in enumerate(row):
+                if slot is None:
+                    continue
+                code, quarter = slot
+                for cell in active_cells(length, quarter):
+                    assert cells[lane][cell] == chips(code)[(32 * quarter + cell + step) % length]
+
+
+def test_feed_streams_per_task():
+    for lanes in (3, 4, 5):
+        for length, row in tasks(lanes):
+            if length == 127:
+                assert len({slot[0] for slot in row if slot}) <= 2
+
+
+# samples and words
+
+def test_word_packing():
+    i = np.array([1, -1, -16, 15])
+    q = np.array([-2, 3, 0, -16])
+    assert list(samples_to_words(i, q, True)) == [0x100000 | 0x01 | 0x1E << 5 | (0x1F | 0x03 << 5) << 10,
+                                                  0x100000 | 0x10 | (0x0F | 0x10 << 5) << 10]
+    assert samples_to_words(i, q, False)[0] == 0x100000 | 0x01 | 0x1E << 5
+    for full in (True, False):
+        back_i, back_q = words_to_samples(samples_to_words(i, q, full), full)
+        assert list(back_i) == list(i) and list(back_q) == list(q)
+
+
+def test_listen_ignores_upper_sample():
+    words = np.array([0x100000 | 0x3FF << 10 | 0x021])
+    i, q = words_to_samples(words, False)
+    assert (list(i), list(q)) == ([1], [1])
+
+
+def test_sram_word_layout():
+    fold_i = np.array([1, -1, 127, -127, 0, 0, 0, 5])
+    fold_q = np.array([2, -2, 0, 0, 0, 0, 0, -5])
+    words = fold_words(fold_i, fold_q)
+    assert words[0] == 0x01 | 0x02 << 8 | 0xFF << 16 | 0xFE << 24 | 0x7F << 32 | 0x81 << 48
+    assert words[1] == 0x05 << 48 | 0xFB << 56
+    assert len(fold_words(np.zeros(1016), np.zeros(1016))) == 254
+
+
+# fold
+
+def test_fold_single_symbol():
+    i = np.arange(FULL.frame) % 7
+    q = -(np.arange(FULL.frame) % 5)
+    folds = fold_frame(i, q, 0, FULL)
+    assert list(folds[127][0]) == list(i)
+    assert list(folds[31][0]) == list(i[:992])
+    assert list(folds[31][1]) == list(q[:992])
+
+
+def test_fold31_ignores_the_end_of_the_frame():
+    i = np.zeros(LISTEN.frame, dtype=np.int64)
+    i[496:] = 9
+    folds = fold_frame(i, i, 0, LISTEN)
+    assert not folds[31][0].any()
+    assert folds[127][0][:12].tolist() == [0] * 12
+
+
+def test_fold31_bins_count_from_the_restart():
+    n = 4 * FULL.frame
+    t = np.arange(n)
+    i = (t % 992) % 13 - 6
+    for frame in range(4):
+        folds = fold_frame(i[frame * 1016:(frame + 1) * 1016], i[frame * 1016:(frame + 1) * 1016], frame, FULL)
+        assert list(folds[31][0]) == [b % 13 - 6 for b in range(992)]
+    folds = fold_frame(i[1016:2032], i[1016:2032], 1, FULL)
+    assert folds[31][0][24] == i[1016]
+
+
+def test_fold_saturates_symmetrically():
+    g = Geometry(False, 8)
+    low = np.full(g.frame, -16, dtype=np.int64)
+    high = np.full(g.frame, 15, dtype=np.int64)
+    folds = fold_frame(low, high, 0, g)
+    assert set(folds[127][0].tolist()) == {-127}
+    assert set(folds[127][1].tolist()) == {120}
+    assert set(folds[31][0].tolist()) == {-127}
+    seven = fold_frame(low[: 7 * 508], high[: 7 * 508], 0, Geometry(False, 7))
+    assert set(seven[127][0].tolist()) == {-112}
+
+
+def test_fold_adds_every_symbol():
+    g = Geometry(True, 3)
+    i = np.zeros(g.frame, dtype=np.int64)
+    i[[5, 1016 + 5, 2032 + 5]] = [3, 4, -2]
+    i[[7, 992 + 7, 1984 + 7]] = [1, 1, 1]
+    folds = fold_frame(i, np.zeros_like(i), 0, g)
+    assert folds[127][0][5] == 5
+    assert (folds[31][0][5], folds[31][0][29], folds[31][0][53]) == (3, 4, -2)
+    assert folds[31][0][7] == 3
+
+
+# statistic and cfar
+
+def test_magnitude():
+    i = np.array([3, -7, 1, 0, -8128, 5])
+    q = np.array([4, 2, 1, -9, -8128, 0])
+    assert magnitude(i, q).tolist() == [5, 8, 1, 9, 12192, 5]
+
+
+def test_cfar_strictly_greater_and_pass_rule():
+    phases = np.arange(4)
+    offsets = np.zeros(4, dtype=int)
+    scores = np.array([3, 7, 7, 1])
+    s = cfar(scores, phases, offsets, 1, threshold=16 * 4 * 7 // 18, peak_floor=7)
+    assert (s.peak, s.phase, s.total, s.count) == (7, 1, 18, 4)
+    assert s.passed
+    assert not cfar(scores, phases, offsets, 1, threshold=25, peak_floor=0).passed
+    assert not cfar(np.array([9, 0, 0, 0]), phases, offsets, 1, threshold=64, peak_floor=0).passed
+    assert cfar(np.array([9, 0, 0, 0]), phases, offsets, 1, threshold=63, peak_floor=0).passed
+    assert not cfar(scores, phases, offsets, 1, threshold=0, peak_floor=8).passed
+
+
+def test_choose_highest_peak_then_lower_code():
+    from pcc_model import CodeStats
+    a = CodeStats(4, 100, 0, 0, 1, 1, True)
+    b = CodeStats(2, 100, 0, 0, 1, 1, True)
+    c = CodeStats(1, 500, 0, 0, 1, 1, False)
+    d = CodeStats(12, 99, 0, 0, 1, 1, True)
+    assert choose([c, b, a, d]) is b
+    assert choose([c]) is None
+
+
+# sweeps on hand-checkable inputs
+
+def test_silent_input_passes_nothing():
+    for g in (FULL, LISTEN, Geometry(True, 8)):
+        i, q = silent(g)
+        r = sweep_pair(i, q, 0, g, threshold=0, peak_floor=0)
+        assert not r.decided and r.result == 0 and r.score == 0
+        assert all(s.peak == 0 and s.total == 0 for s in r.codes)
+
+
+def test_pulse_in_one_frame_gives_zero_scores():
+    i, q = silent(FULL)
+    i[100] = 15
+    r = sweep_pair(i, q, 0, FULL, threshold=0, peak_floor=0)
+    assert not r.decided and all(s.peak == 0 for s in r.codes)
+
+
+def test_single_pulse_length127():
+    i, q = silent(FULL)
+    i[[40, 1016 + 40]] = 15
+    c9 = chips(9)
+    first_phase = min(p for p in range(127) if c9[(p + 5) % 127])
+    for threshold, floor, decided in ((256, 0, False), (254, 0, False), (253, 225, True), (253, 226, False)):
+        r = sweep_pair(i, q, 0, FULL, threshold, floor)
+        assert r.decided == decided
+    r = sweep_pair(i, q, 0, FULL, 253, 0)
+    assert (r.winner.code, r.winner.phase, r.winner.offset, r.winner.peak) == (9, first_phase, 0, 225)
+    for s in r.codes:
+        expected = (0, 0) if s.code <= 8 else (225, 225 * 64)
+        assert (s.peak, s.total) == expected
+
+
+def test_single_pulse_length31():
+    i, q = silent(FULL)
+    i[[40, 992 + 40]] = 15
+    c1 = chips(1)
+    first_phase = min(p for p in range(31) if c1[(p + 1) % 31])
+    r = sweep_pair(i, q, 0, FULL, 256, 1)
+    assert r.decided
+    assert (r.winner.code, r.winner.phase, r.winner.offset, r.winner.peak) == (1, first_phase, 8, 225)
+    for s in r.codes[:8]:
+        assert (s.peak, s.total, s.passed) == (225, 225 * 16, True)
+    assert not sweep_pair(i, q, 0, FULL).decided
+
+
+@pytest.mark.parametrize("geometry", [FULL, LISTEN, Geometry(True, 2), Geometry(False, 5)])
+@pytest.mark.parametrize("code,phase,offset", [(1, 0, 0), (3, 5, 7), (8, 30, 15), (9, 0, 3), (16, 77, 1),
+                                               (24, 126, 3)])
+def test_known_code_phase_offset(geometry, code, phase, offset):
+    offset %= geometry.spacing(code)
+    amplitude = 5
+    i, q = clean_preamble(geometry, code, phase, offset, amplitude, frames=3)
+    nonzero = 16 if code <= 8 else 64
+    peak = (nonzero * min(127, amplitude * geometry.fold_symbols)) ** 2
+    for first in (0, 1):
+        r = sweep_pair(i, q, first, geometry)
+        assert r.decided
+        assert (r.winner.code, r.winner.phase, r.winner.offset, r.winner.peak) == (code, phase, offset, peak)
+        assert r.result == code | (code > 8) << 5 | phase << 8 | offset << 16 | geometry.hypotheses(code) << 21
+        assert r.score == peak
+
+
+def test_correlation_sum_by_hand():
+    g = LISTEN
+    fold_i = np.zeros(g.nb127, dtype=np.int64)
+    fold_i[2 + 4 * 10] = 7
+    a_i, a_q = correlate((fold_i, np.zeros_like(fold_i)), 9, g)
+    c = chips(9)
+    for p in range(127):
+        assert a_i[p, 2] == 7 * c[(p + 10) % 127]
+    assert not a_i[:, [0, 1, 3]].any() and not a_q.any()
+
+
+def test_widest_sums():
+    g = LISTEN
+    c = np.array(chips(10))
+    grid = np.repeat(127 * c[:, None], 4, axis=1).reshape(-1)
+    fold = (grid, -grid)
+    a_i, a_q = correlate(fold, 10, g)
+    assert (a_i[0, 0], a_q[0, 0]) == (8128, -8128)
+    r = sweep(fold_of(fold), fold_of(fold), g, 0, 0)
+    assert r.codes[9].peak == 12192 ** 2
+    assert r.codes[9].peak < 1 << 28 and r.codes[9].total < 1 << 38
+
+
+def fold_of(fold127):
+    return {31: (np.zeros(496, dtype=np.int64), np.zeros(496, dtype=np.int64)), 127: fold127}
+
+
+# signal model and reset values
+
+def noisy_preamble(geometry, rng, code, amplitude):
+    n = 2 * geometry.frame
+    phase = int(rng.integers(geometry.length(code)))
+    offset = int(rng.integers(geometry.spacing(code)))
+    x = rotate(preamble(n, geometry, code, phase, offset, amplitude), geometry, rng.uniform(0, 2 * np.pi))
+    i, q = quantize(x + noise(rng, n, 1.0))
+    return i, q, (code, phase, offset)
+
+
+@pytest.mark.parametrize("geometry", [FULL, LISTEN])
+def test_preamble_at_amplitude_8_decides(geometry):
+    rng = np.random.default_rng(11)
+    for code in range(1, 25):
+        i, q, truth = noisy_preamble(geometry, rng, code, 8)
+        r = sweep_pair(i, q, 0, geometry)
+        assert r.decided and r.fields() == truth
+
+
+@pytest.mark.parametrize("geometry", [FULL, LISTEN])
+def test_noise_alone_never_decides(geometry):
+    rng = np.random.default_rng(12)
+    for _ in range(100):
+        i, q = quantize(noise(rng, 2 * geometry.frame, 1.0))
+        assert not sweep_pair(i, q, 0, geometry).decided
+
+
+def test_carrier_offset_40ppm_decides():
+    rng = np.random.default_rng(13)
+    n = 2 * FULL.frame
+    for code in (3, 10):
+        x = rotate(preamble(n, FULL, code, 7, 1, 8), FULL, 0.3, 40e-6 * 7987.2e6)
+        i, q = quantize(x + noise(rng, n, 1.0))
+        r = sweep_pair(i, q, 0, FULL)
+        assert r.decided and r.fields() == (code, 7, 1)
+
+
+def test_strong_length31_preamble_never_decides_as_length127():
+    rng = np.random.default_rng(14)
+    n = 2 * FULL.frame
+    wrong = []
+    for start in range(0, n, 64):
+        x = rotate(preamble(n, FULL, 2, 20, 30, 15, start), FULL, rng.uniform(0, 2 * np.pi))
+        i, q = quantize(x + noise(rng, n, 1.0))
+        r = sweep_pair(i, q, 0, FULL)
+        if r.decided and r.winner.code > 8:
+            wrong.append((start, r.fields()))
+    assert not wrong, f"decided as a length-127 code for starts {wrong}"
+
+
+def test_partial_preamble_never_decides_a_wrong_code():
+    rng = np.random.default_rng(15)
+    n = 2 * FULL.frame
+    wrong = []
+    for start in range(0, n, 64):
+        x = rotate(preamble(n, FULL, 12, 40, 2, 8, start), FULL, rng.uniform(0, 2 * np.pi))
+        i, q = quantize(x + noise(rng, n, 1.0))
+        r = sweep_pair(i, q, 0, FULL)
+        if r.decided and r.fields() != (12, 40, 2):
+            wrong.append((start, r.fields()))
+    assert not wrong, f"wrong decisions for starts {wrong}"
+
+
+# timing
+
+def test_sweep_times():
+    t = sweep_times(4, FULL, 3)
+    assert t[0].first_frame == 0
+    assert t[0].release_us == pytest.approx(2 * 1016 / 998.4 + 18240 * 0.943e-3)
+    assert t[1].first_frame == 18 and t[2].first_frame == 36
+    t = sweep_times(4, LISTEN, 2, tail=100)
+    assert t[0].result_us == pytest.approx(2 * 508 / 499.2 + 9220 / 499.2)
+    assert t[1].first_frame == 19
