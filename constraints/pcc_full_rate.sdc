@@ -1,5 +1,4 @@
-# full rate: clk_core runs from clk_pll; shared by the func mode and the flow
-
+# clocks; at full rate clk_core runs from clk_pll
 create_clock -name clk_pll -period 943 [get_ports clk_pll]
 create_clock -name clk_adc -period 2003 [get_ports clk_adc]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]

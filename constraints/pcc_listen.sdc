@@ -1,5 +1,4 @@
-# listen: clk_core runs from clk_adc, clk_pll clocks the selector registers only
-
+# clocks; clk_core runs from clk_adc, and clk_pll clocks the selector registers only
 create_clock -name clk_pll -period 943 [get_ports clk_pll]
 create_clock -name clk_adc -period 2003 [get_ports clk_adc]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]

@@ -1,12 +1,10 @@
-# port budgets, sourced by the mode files after clocks, case analysis and loads
-# expects port_clock (reg, adc) and adc_budget from the mode file
-
+# drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# adc interface
+# adc interface, on the clock and budget that the mode file gives
 set adc_inputs [get_ports {adc_data[*] adc_valid}]
 set outside [at_mean_arrival $port_clock(adc)]
 set_input_delay {*}$outside -max $adc_budget $adc_inputs

@@ -1,6 +1,5 @@
-# scan shift: clk_core, the ingress clock and the register clock are all scan_clk; clk_pll and
+# clocks; clk_core, the ingress clock and the register clock are all scan_clk, and clk_pll and
 # clk_adc still clock the selector registers
-
 create_clock -name clk_pll -period 943 [get_ports clk_pll]
 create_clock -name clk_adc -period 2003 [get_ports clk_adc]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
