@@ -54,4 +54,14 @@ foreach name {u_gate_pll.u_cell u_gate_adc.u_cell u_gate_scan.u_cell u_core_or.u
 puts [format "place: clock selector at %.1f %.1f um, centroid of %d sinks" \
   [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}] $sinks]
 
+# selector and test muxes in SLVT
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clocks\.u_(gate_\w+|core_or|\w+_mux)\.u_(cell|inv)$} [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_R$} $master _ASAP7_75t_SL]]
+  incr swapped
+}
+puts "place: $swapped selector and test mux cells in SLVT"
+
 save_stage 3_global
