@@ -10,6 +10,8 @@ proc read_libraries {} {
   foreach lib [slow_libraries] {
     read_liberty $lib
   }
+  # as in synthesis: no flop without a scan twin, none of the weakest sizes
+  set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 }
 
 proc slow_libraries {} {
