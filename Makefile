@@ -69,3 +69,18 @@ check-floorplan: $(BUILD)/5_place.def
 
 picture: $(BUILD)/5_place.def
 	PICTURE=doc/pcc_placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/pcc/picture.tcl
+
+# function: lint at each array size, model tests, and the sign-off command's function checks
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+KIT_CELLS := $(addprefix $(KIT_VERILOG)/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v) $(KIT_VERILOG)/fakeram_256x64.v
+LINT = verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps tests/lint.vlt --top-module pcc
+
+.PHONY: lint model-test function ci signoff
+lint:
+	for lanes in 3 4 5; do $(LINT) +define+PCC_LANES=$$lanes $(RTL) $(KIT_CELLS) || exit 1; done
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+function:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/signoff/$(BLOCK).function

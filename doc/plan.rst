@@ -148,14 +148,14 @@ symbol the correlator adds chips over the whole period, which keeps ``|sin(pi f 
      - 0.081
      - 0.989
      - 1.000
-     - 0.968
-     - 0.876
+     - 0.967
+     - 0.845
    * - 40 ppm
      - 0.325
      - 0.833
      - 1.000
-     - 0.870
-     - 0.133
+     - 0.522
+     - 0.237
 
 FOLD_SYMBOLS therefore resets to 1. Larger values serve low channels or a known small offset.
 
@@ -224,22 +224,33 @@ computed with an approximate magnitude:
 
 ``score = m(A_I, A_Q) x m(B_I, B_Q)``
 
-``m`` lies between 1.000 and 1.118 times the true magnitude, so the score lies between 1.000 and 1.250 times
-``|A| |B|``. Both magnitudes fit in 14 unsigned bits and the score in 28.
+Before the floor, ``m`` lies between 1.000 and 1.118 times the true magnitude, and the floor takes off less than 0.5,
+so the score lies below 1.250 times ``|A| |B|``. Both magnitudes fit in 14 unsigned bits and the score in 28.
 
 CFAR
 ~~~~
 
-For each code the CFAR keeps the peak score, its phase and offset, the sum of all its scores (38 bits) and the number of
-scores. Hypotheses are taken in the order quarter, offset, cell, each ascending, and the peak moves only to a strictly
-greater score. A code passes when
+For each code the CFAR keeps the peak score, its phase and offset, the sum of all its scores (38 bits) and the number
+of scores ``H``. Hypotheses are taken in the order quarter, offset, cell, each ascending, and the peak moves only to a
+strictly greater score. Once a code's last score is in, the CFAR divides to find the code's peak-to-mean ratio in
+units of 1/16:
 
-``16 x H x peak > THRESHOLD x sum``, and ``peak >= PEAK_FLOOR``
+``Q = floor(16 x H x peak / sum)``, or 0 when the sum is 0
 
-with THRESHOLD in units of 1/16. A silent input gives zero scores and passes no code. Of the passing codes the one with
-the highest peak wins, the lower code index on a tie. The sweep then reports code, PRF, phase, offset, peak and ``H``;
-when no code passes it reports that no decision was made. THRESHOLD and PEAK_FLOOR are sampled at the start of each
-sweep.
+``Q`` is at most ``16 x H``, so 14 bits hold it. A code passes when ``Q > THRESHOLD`` and ``peak >= PEAK_FLOOR``, so a
+silent input passes no code.
+
+The sweep decides only for the code with the highest ``Q`` (the lower code index on a tie), only if that code passes,
+and only if its ``Q`` is more than 1.5 times the highest ``Q`` of the other 23 codes (``2 x Q_top > 3 x Q_next``).
+It then reports code, PRF, phase, offset, peak and ``H``; otherwise it reports that no decision was made.
+THRESHOLD and PEAK_FLOOR are sampled at the start of each sweep.
+
+The margin test is there because of preambles that begin inside a pair. When fold A holds no preamble or only its
+first chips, every score is fold-A noise times a fold-B sum, and the codes whose periodic cross-correlation with the
+true code is large can pass the threshold with peaks above the true code's. Over 64 arrival times spread across a pair
+(reference model, amplitude 8 to 15, noise 1), choosing by peak decided a wrong code or PRF at up to 19 of them; with
+the ratio and the margin no arrival time gave a wrong decision, and no stationary preamble of any code was lost. Such
+a sweep then decides nothing, and the next one decides on two full folds.
 
 Sweep length
 ~~~~~~~~~~~~
