@@ -3,12 +3,13 @@ import argparse
 import zlib
 import math
 import os
+import textwrap
 from dataclasses import dataclass, field
 
 import numpy as np
 
-from pcc_model import (PEAK_FLOOR_RESET, SYMBOL_US, THRESHOLD_RESET, Geometry, fold_frame, samples_to_words,
-                       sweep, sweep_pair, sweep_times, words_to_samples)
+from pcc_model import (PEAK_FLOOR_RESET, SYMBOL_US, THRESHOLD_RESET, Geometry, fold_frame, leader,
+                       samples_to_words, sweep, sweep_pair, sweep_times, words_to_samples)
 from pcc_signal import noise, preamble, quantize, rotate
 
 SEED = 1
@@ -169,13 +170,41 @@ def describe_signal(case):
     return text
 
 
+def wrong_code(r, case):
+    return r.decided and case.amplitude and r.fields() != (case.code, case.phase, case.offset)
+
+
 def describe_result(r, case=None):
     if not r.decided:
         return "no decision"
     w = r.winner
     text = f"code {w.code}, phase {w.phase}, offset {w.offset}, score {w.peak}"
-    if case is not None and case.amplitude and r.fields() != (case.code, case.phase, case.offset):
+    if case is not None and wrong_code(r, case):
         text += " (not the code sent)"
+    return text
+
+
+def describe_q(r):
+    top, q_next = leader(r.codes)
+    return f"{top.q} (code {top.code}), {q_next}"
+
+
+def notes(cases):
+    text = ""
+    for case in cases:
+        r = case.outcome["result"]
+        top, q_next = leader(r.codes)
+        if wrong_code(r, case):
+            note = (f"In ``{case.name}`` the first frame of the pair holds no preamble, so every score is a noise "
+                    f"sum times a fold-B sum and the code sent has no advantage over the other codes of its PRF. "
+                    f"Code {top.code} leads with a Q of {top.q} against {q_next}, a ratio of "
+                    f"{top.q / q_next:.2f}, which clears the margin of 1.5.")
+        elif top.passed and not r.decided:
+            note = (f"In ``{case.name}`` code {top.code} has the highest Q ({top.q}) and passes the threshold, "
+                    f"but the next Q of {q_next} leaves it short of the margin, so no decision is made.")
+        else:
+            continue
+        text += "\n" + textwrap.fill(note, 104) + "\n"
     return text
 
 
@@ -256,15 +285,16 @@ Cases
      - Frames
      - Signal
      - First sweep
+     - Highest Q, next Q
      - Later sweeps
 """
 
 WRONG_NOTE = """
-A decision marked "not the code sent" is what the specified statistic and CFAR give for that stream,
-and the RTL must give the same. In ``full_midpair_code02`` the first frame of the pair holds no
-preamble, so every score is a noise sum times a fold-B sum, and a length-127 code whose cross-sums with
-the length-31 preamble are large wins the peak.
+Q is the peak-to-mean ratio of a code in units of 1/16, as the CFAR computes it, and the next Q is the
+highest Q of the other 23 codes. A decision marked "not the code sent" is what the specified statistic
+and CFAR give for that stream, and the RTL must give the same.
 """
+
 
 LATENCY_HEAD = """
 Decision latency
@@ -295,8 +325,9 @@ def write_readme(cases, folder):
         text += (f"   * - ``{case.name}``\n     - {case.summary}\n     - {'full' if case.full else 'listen'}\n"
                  f"     - {case.fold_symbols}\n"
                  f"     - {case.frames}\n     - {describe_signal(case)}\n     - {describe_result(o['result'], case)}\n"
-                 f"     - {later}\n")
+                 f"     - {describe_q(o['result'])}\n     - {later}\n")
     text += WRONG_NOTE
+    text += notes(cases)
     text += LATENCY_HEAD
     for case in cases:
         rows = case.outcome.get("latency")

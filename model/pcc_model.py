@@ -1,5 +1,6 @@
 import math
 from dataclasses import dataclass
+from functools import lru_cache
 
 import numpy as np
 
@@ -10,6 +11,7 @@ ACC_LIMIT = 1 << 13
 MAG_LIMIT = 1 << 14
 SCORE_LIMIT = 1 << 28
 SUM_LIMIT = 1 << 38
+Q_LIMIT = 1 << 14
 
 THRESHOLD_RESET = 0x100
 PEAK_FLOOR_RESET = 0x400
@@ -148,25 +150,27 @@ def fold_words(fold_i, fold_q):
 
 # correlation and statistic
 
+@lru_cache(maxsize=None)
 def circulant(code):
     c = np.array(chips(code), dtype=np.int64)
     length = len(c)
     index = (np.arange(length)[:, None] + np.arange(length)[None, :]) % length
-    return c[index]
+    table = c[index]
+    table.setflags(write=False)
+    return table
 
 
 def correlate(fold, code, geometry):
     """Sums [phase, offset] of chip_c[(p + j) mod L] x fold[s + j D] for I and Q."""
     length = geometry.length(code)
     spacing = geometry.spacing(code)
-    table = circulant(code)
-    sums = []
-    for part in fold:
-        grid = np.asarray(part, dtype=np.int64).reshape(length, spacing)
-        total = table @ grid
-        assert np.abs(total).max() < ACC_LIMIT
-        sums.append(total)
-    return tuple(sums)
+    table = circulant(code).astype(float)
+    grid = np.concatenate([np.asarray(part, dtype=np.int64).reshape(length, spacing) for part in fold], axis=1)
+
+    # the float product is exact for sums this small and much faster than an integer one
+    total = (table @ grid).astype(np.int64)
+    assert np.abs(total).max() < ACC_LIMIT
+    return tuple(np.hsplit(total, len(fold)))
 
 
 def magnitude(i, q):
@@ -175,6 +179,7 @@ def magnitude(i, q):
     return np.maximum(a, b) + np.minimum(a, b) // 2
 
 
+@lru_cache(maxsize=None)
 def hypothesis_order(code, geometry):
     """Phases and offsets in the CFAR order: quarter, offset, cell."""
     length = geometry.length(code)
@@ -188,7 +193,11 @@ def hypothesis_order(code, geometry):
                 if phase < length:
                     phases.append(phase)
                     offsets.append(offset)
-    return np.array(phases), np.array(offsets)
+    phases = np.array(phases)
+    offsets = np.array(offsets)
+    phases.setflags(write=False)
+    offsets.setflags(write=False)
+    return phases, offsets
 
 
 @dataclass
@@ -199,6 +208,7 @@ class CodeStats:
     offset: int
     total: int
     count: int
+    q: int
     passed: bool
 
 
@@ -240,8 +250,12 @@ def cfar(scores, phases, offsets, code, threshold, peak_floor):
     total = int(scores.sum())
     count = len(scores)
     assert total < SUM_LIMIT
-    passed = 16 * count * peak > threshold * total and peak >= peak_floor
-    return CodeStats(code, peak, int(phases[best]), int(offsets[best]), total, count, passed)
+
+    # peak to mean ratio in 1/16
+    q = 16 * count * peak // total if total else 0
+    assert q < Q_LIMIT
+    passed = q > threshold and peak >= peak_floor
+    return CodeStats(code, peak, int(phases[best]), int(offsets[best]), total, count, q, passed)
 
 
 def sweep(fold_a, fold_b, geometry, threshold=THRESHOLD_RESET, peak_floor=PEAK_FLOOR_RESET):
@@ -256,12 +270,17 @@ def sweep(fold_a, fold_b, geometry, threshold=THRESHOLD_RESET, peak_floor=PEAK_F
     return SweepResult(stats, winner is not None, winner)
 
 
+def leader(stats):
+    """Code with the highest Q, the lower index on a tie, and the highest Q of the others."""
+    ranked = sorted(stats, key=lambda s: (-s.q, s.code))
+    return ranked[0], max((s.q for s in ranked[1:]), default=0)
+
+
 def choose(stats):
-    winner = None
-    for s in sorted(stats, key=lambda s: s.code):
-        if s.passed and (winner is None or s.peak > winner.peak):
-            winner = s
-    return winner
+    top, q_next = leader(stats)
+    if top.passed and 2 * top.q > 3 * q_next:
+        return top
+    return None
 
 
 def sweep_pair(i, q, first, geometry, threshold=THRESHOLD_RESET, peak_floor=PEAK_FLOOR_RESET):

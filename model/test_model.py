@@ -2,9 +2,9 @@ import numpy as np
 import pytest
 
 from pcc_codes import CODE_TEXT, chips
-from pcc_model import (Geometry, active_cells, cfar, chain_steps, choose, correlate, fold_frame, fold_words,
-                       hypothesis_order, magnitude, samples_to_words, scheduled_hypotheses, sweep, sweep_cycles,
-                       sweep_cycles_formula, sweep_pair, sweep_times, tasks, words_to_samples)
+from pcc_model import (CodeStats, Geometry, active_cells, cfar, chain_steps, choose, correlate, fold_frame,
+                       fold_words, hypothesis_order, leader, magnitude, samples_to_words, scheduled_hypotheses, sweep,
+                       sweep_cycles, sweep_cycles_formula, sweep_pair, sweep_times, tasks, words_to_samples)
 from pcc_signal import noise, preamble, quantize, rotate
 
 FULL = Geometry(True, 1)
@@ -228,23 +228,70 @@ def test_cfar_strictly_greater_and_pass_rule():
     phases = np.arange(4)
     offsets = np.zeros(4, dtype=int)
     scores = np.array([3, 7, 7, 1])
-    s = cfar(scores, phases, offsets, 1, threshold=16 * 4 * 7 // 18, peak_floor=7)
-    assert (s.peak, s.phase, s.total, s.count) == (7, 1, 18, 4)
+    s = cfar(scores, phases, offsets, 1, threshold=23, peak_floor=7)
+    assert (s.peak, s.phase, s.total, s.count, s.q) == (7, 1, 18, 4, 24)
     assert s.passed
-    assert not cfar(scores, phases, offsets, 1, threshold=25, peak_floor=0).passed
-    assert not cfar(np.array([9, 0, 0, 0]), phases, offsets, 1, threshold=64, peak_floor=0).passed
-    assert cfar(np.array([9, 0, 0, 0]), phases, offsets, 1, threshold=63, peak_floor=0).passed
     assert not cfar(scores, phases, offsets, 1, threshold=0, peak_floor=8).passed
 
+    # Q floors 24.9 to 24, so THRESHOLD 24 fails although 16 x H x peak exceeds 24 x sum
+    assert not cfar(scores, phases, offsets, 1, threshold=24, peak_floor=0).passed
 
-def test_choose_highest_peak_then_lower_code():
-    from pcc_model import CodeStats
-    a = CodeStats(4, 100, 0, 0, 1, 1, True)
-    b = CodeStats(2, 100, 0, 0, 1, 1, True)
-    c = CodeStats(1, 500, 0, 0, 1, 1, False)
-    d = CodeStats(12, 99, 0, 0, 1, 1, True)
-    assert choose([c, b, a, d]) is b
-    assert choose([c]) is None
+    single = cfar(np.array([9, 0, 0, 0]), phases, offsets, 1, threshold=63, peak_floor=0)
+    assert single.q == 64 and single.passed
+    assert not cfar(np.array([9, 0, 0, 0]), phases, offsets, 1, threshold=64, peak_floor=0).passed
+
+
+def test_cfar_zero_sum_gives_zero_q():
+    s = cfar(np.zeros(4, dtype=int), np.arange(4), np.zeros(4, dtype=int), 1, threshold=0, peak_floor=0)
+    assert (s.peak, s.total, s.q, s.passed) == (0, 0, 0, False)
+
+
+def test_cfar_q_reaches_16_h():
+    phases, offsets = hypothesis_order(9, FULL)
+    scores = np.zeros(len(phases), dtype=np.int64)
+    scores[-1] = 12192 ** 2
+    s = cfar(scores, phases, offsets, 9, threshold=4095, peak_floor=0)
+    assert s.q == 16 * 1016 and s.q < 1 << 14 and s.passed
+
+
+def stats(code, q, passed=True):
+    return CodeStats(code, 100, 0, 0, 1, 1, q, passed)
+
+
+def others(q):
+    return [stats(code, q, False) for code in range(13, 25)]
+
+
+def test_choose_highest_q_not_highest_peak():
+    strong = CodeStats(5, 9000, 0, 0, 1, 1, 300, True)
+    sharp = CodeStats(11, 400, 0, 0, 1, 1, 700, True)
+    assert choose([strong, sharp] + others(0)) is sharp
+
+
+def test_choose_tie_takes_the_lower_code_and_decides_nothing():
+    low, high = stats(2, 500), stats(7, 500)
+    top, q_next = leader([high, low] + others(10))
+    assert top is low and q_next == 500
+    assert choose([high, low] + others(10)) is None
+
+
+def test_choose_needs_the_top_code_to_pass():
+    failing = stats(3, 900, passed=False)
+    assert choose([failing, stats(4, 100)] + others(0)) is None
+    assert choose([stats(3, 900), stats(4, 100)] + others(0)).code == 3
+
+
+@pytest.mark.parametrize("q_next,decided", [(199, True), (200, False), (201, False)])
+def test_choose_margin(q_next, decided):
+    top = stats(6, 300)
+    chosen = choose([stats(9, q_next, False), top] + others(q_next // 2))
+    assert (chosen is top) == decided
+
+
+def test_choose_margin_counts_codes_that_fail():
+    top = stats(6, 300)
+    assert choose([top, stats(20, 250, passed=False)]) is None
+    assert choose([top] + [stats(code, 0, False) for code in range(7, 25)]) is top
 
 
 # sweeps on hand-checkable inputs
@@ -267,16 +314,21 @@ def test_pulse_in_one_frame_gives_zero_scores():
 def test_single_pulse_length127():
     i, q = silent(FULL)
     i[[40, 1016 + 40]] = 15
+    for s in sweep_pair(i, q, 0, FULL, 0, 0).codes:
+        expected = (0, 0, 0) if s.code <= 8 else (225, 225 * 64, 254)
+        assert (s.peak, s.total, s.q) == expected
+
+    for threshold, floor, passed in ((254, 0, False), (253, 225, True), (253, 226, False)):
+        r = sweep_pair(i, q, 0, FULL, threshold, floor)
+        assert [s.passed for s in r.codes[8:]] == [passed] * 16
+
+    # a pulse correlates alike with every code of its PRF, so the tie leaves no margin
+    r = sweep_pair(i, q, 0, FULL, 253, 0)
     c9 = chips(9)
     first_phase = min(p for p in range(127) if c9[(p + 5) % 127])
-    for threshold, floor, decided in ((256, 0, False), (254, 0, False), (253, 225, True), (253, 226, False)):
-        r = sweep_pair(i, q, 0, FULL, threshold, floor)
-        assert r.decided == decided
-    r = sweep_pair(i, q, 0, FULL, 253, 0)
-    assert (r.winner.code, r.winner.phase, r.winner.offset, r.winner.peak) == (9, first_phase, 0, 225)
-    for s in r.codes:
-        expected = (0, 0) if s.code <= 8 else (225, 225 * 64)
-        assert (s.peak, s.total) == expected
+    top, q_next = leader(r.codes)
+    assert (top.code, top.phase, top.offset, top.peak, q_next) == (9, first_phase, 0, 225, 254)
+    assert not r.decided
 
 
 def test_single_pulse_length31():
@@ -285,11 +337,55 @@ def test_single_pulse_length31():
     c1 = chips(1)
     first_phase = min(p for p in range(31) if c1[(p + 1) % 31])
     r = sweep_pair(i, q, 0, FULL, 256, 1)
-    assert r.decided
-    assert (r.winner.code, r.winner.phase, r.winner.offset, r.winner.peak) == (1, first_phase, 8, 225)
     for s in r.codes[:8]:
-        assert (s.peak, s.total, s.passed) == (225, 225 * 16, True)
-    assert not sweep_pair(i, q, 0, FULL).decided
+        assert (s.peak, s.total, s.q, s.passed) == (225, 225 * 16, 992, True)
+    top, q_next = leader(r.codes)
+    assert (top.code, top.phase, top.offset, top.peak, q_next) == (1, first_phase, 8, 225, 992)
+    assert not r.decided
+    assert not any(s.passed for s in sweep_pair(i, q, 0, FULL).codes)
+
+
+def preamble_and_pulse(geometry, code, phase, offset, amplitude, pulse):
+    """Clean preamble plus a pulse of 15 at another offset in the same bin of both folds.
+
+    Only the pulse adds to the sum of the code sent, so Q = 16 H P / (P + N x 225) with
+    P = (N x amplitude)^2 and N the number of nonzero chips.
+    """
+    i, q = clean_preamble(geometry, code, phase, offset, amplitude)
+    symbol = geometry.nb31 if code <= 8 else geometry.nb127
+    assert (pulse - offset) % geometry.spacing(code)
+    i[[pulse, pulse + symbol]] += 15
+    nonzero = 16 if code <= 8 else 64
+    peak = (nonzero * amplitude) ** 2
+    return i, q, peak, 16 * geometry.hypotheses(code) * peak // (peak + nonzero * 225)
+
+
+@pytest.mark.parametrize("geometry,code,phase,offset,amplitude,expected", [
+    (FULL, 13, 50, 3, 1, 3599), (LISTEN, 13, 50, 3, 1, 1799), (FULL, 4, 7, 21, 2, 3514),
+])
+def test_decision_at_the_q_boundary(geometry, code, phase, offset, amplitude, expected):
+    i, q, peak, q_sent = preamble_and_pulse(geometry, code, phase, offset, amplitude, 40)
+    assert q_sent == expected
+    r = sweep_pair(i, q, 0, geometry, 0, 0)
+    top, q_next = leader(r.codes)
+    assert (top.code, top.phase, top.offset, top.peak, top.q) == (code, phase, offset, peak, q_sent)
+    assert 2 * q_sent > 3 * q_next
+    for threshold, floor, decided in ((q_sent - 1, peak, True), (q_sent, 0, False), (q_sent - 1, peak + 1, False)):
+        r = sweep_pair(i, q, 0, geometry, threshold, floor)
+        assert r.decided == decided
+        if decided:
+            assert r.fields() == (code, phase, offset)
+
+
+def test_passing_code_without_margin_decides_nothing():
+    i, q, peak, q_sent = preamble_and_pulse(FULL, 4, 7, 21, 1, 40)
+    r = sweep_pair(i, q, 0, FULL)
+    top, q_next = leader(r.codes)
+    assert (top.code, top.q, top.passed) == (4, q_sent, False)
+    r = sweep_pair(i, q, 0, FULL, 256, 0)
+    top, q_next = leader(r.codes)
+    assert (top.code, top.q, top.passed) == (4, 1053, True)
+    assert 2 * top.q <= 3 * q_next and not r.decided
 
 
 @pytest.mark.parametrize("geometry", [FULL, LISTEN, Geometry(True, 2), Geometry(False, 5)])
