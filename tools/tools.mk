@@ -1,7 +1,7 @@
 # project tools and their options; the Makefile names steps, this file names the programs
 
 THREADS ?= 8
-LANES ?= 4
+LANES ?= 3
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
