@@ -245,12 +245,16 @@ and only if its ``Q`` is more than 1.5 times the highest ``Q`` of the other 23 c
 It then reports code, PRF, phase, offset, peak and ``H``; otherwise it reports that no decision was made.
 THRESHOLD and PEAK_FLOOR are sampled at the start of each sweep.
 
-The margin test is there because of preambles that begin inside a pair. When fold A holds no preamble or only its
-first chips, every score is fold-A noise times a fold-B sum, and the codes whose periodic cross-correlation with the
-true code is large can pass the threshold with peaks above the true code's. Over 64 arrival times spread across a pair
-(reference model, amplitude 8 to 15, noise 1), choosing by peak decided a wrong code or PRF at up to 19 of them; with
-the ratio and the margin no arrival time gave a wrong decision, and no stationary preamble of any code was lost. Such
-a sweep then decides nothing, and the next one decides on two full folds.
+The ratio and the margin are there because of preambles that begin inside a pair. When fold A holds no preamble or
+only its first chips, every score is fold-A noise times a fold-B sum, and codes whose periodic cross-correlation with
+the true code is large can pass the threshold with peaks above the true code's. Such a sweep should decide nothing and
+leave the decision to the next one, which sees two full folds. The rule does not always achieve that. In the reference
+model, with arrival times every 16 samples across a pair and four noise draws each (508 sweeps a row, full rate, reset
+settings), the first sweep decided wrongly in 9 of 508 for code 2 at amplitude 15, 8 for code 12 at amplitude 8, 16 for
+code 12 at amplitude 15 and 11 for code 19 at amplitude 8. Most of these are the right code at a wrong phase or offset,
+for arrivals near the end of the first frame, and one was a code of the other PRF. In a smaller run (six codes,
+arrivals every 32 samples, one draw each), choosing by the highest peak, as first planned, gave 39 wrong decisions
+where the ratio and the margin gave none. The weakness is listed as open in the design review.
 
 Sweep length
 ~~~~~~~~~~~~
