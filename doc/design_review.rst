@@ -18,11 +18,11 @@ First review
      - Fix
      - Covered by
    * - R1
-     - Sized from the cell estimate, a 3-lane array sweeps in 25,388 cycles at full rate and 12,724 in listen mode,
+     - Sized from the cell estimate, a 3-lane array sweeps in 25,392 cycles at full rate and 12,728 in listen mode,
        over a throughput bound set for 128 cells.
      - high
      - The bounds are 19,100 and 9,600 cycles scaled to 128 cells, which cover the idle lanes of a 3- or 5-lane
-       schedule. The 27.4 us listen decision at 96 cells is stated.
+       schedule. The listen decision of 27.2 symbol periods at 96 cells is stated.
      - bench FIGURE lines and the exact sweep count for the built N_CORR; model sweep counts at 96, 128 and 160
    * - R2
      - A preamble that starts as a sweep starts is decided about two sweeps later, and a released pair could be swept

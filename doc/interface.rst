@@ -157,8 +157,9 @@ Register port
 -------------
 
 The port is synchronous to ``clk_reg``. The requester drives ``reg_req`` high with ``reg_we``, ``reg_addr`` and
-``reg_wdata`` stable, and holds them until it sees ``reg_ack``. The block raises ``reg_ack`` for exactly one cycle, at
-the earliest in the cycle after it first sees ``reg_req``. A write takes effect at that edge, and a read's
+``reg_wdata`` stable, and holds them until it sees ``reg_ack``. The block raises ``reg_ack`` for exactly one cycle, in
+the cycle after it first sees ``reg_req``, or, for the first request after a register reset, in the cycle after its
+reset ends. A write takes effect at that edge, and a read's
 ``reg_rdata`` is valid in the same cycle. ``reg_rdata`` is zero in every other cycle. The block ignores ``reg_req`` in
 the cycle of ``reg_ack``, so a new request can be presented from the cycle after it. The block acknowledges no request
 while the register side is in reset.
@@ -194,8 +195,8 @@ Registers
      - THRESHOLD
      - RW
      - 11:0
-     - 0x100
-     - CFAR threshold in units of 1/16 (16.0)
+     - 0x180
+     - CFAR threshold on a code's peak-to-mean ratio Q, in units of 1/16 (24.0)
    * - 0x0C
      - PEAK_FLOOR
      - RW
@@ -206,7 +207,7 @@ Registers
      - STATUS
      - RO, W1C
      - 0 DECIDED, 1 OVERRUN, 4 FULL_RATE
-     - 0
+     - 0 (FULL_RATE as the selector)
      - DECIDED: a decision is held in RESULT and SCORE (write 1 to clear). OVERRUN: a decision was dropped while DECIDED
        was set (write 1 to clear). FULL_RATE: the core runs on clk_pll (read only)
    * - 0x14

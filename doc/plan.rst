@@ -260,38 +260,46 @@ Sweep length
 ~~~~~~~~~~~~
 
 A sweep takes ``ceil(8 / LANES) x D31 x 31 + ceil(64 / LANES) x D127 x 127`` cycles of passes, followed by a fixed tail
-``T_TAIL`` for the last unload, the statistic and the CFAR. It is counted in clk_core cycles from its first fold read to
-the cycle its result is ready.
+of ``T_TAIL = 64`` cycles for the last unload, the statistic and the CFAR. It is counted in clk_core cycles from its
+first fold read to the cycle its result is ready, and it is the same for every sweep, mode and array size.
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - N_CORR
-     - Full rate (passes)
-     - Listen (passes)
+     - Full rate
+     - Listen
      - Full rate scaled to 128
      - Listen scaled to 128
    * - 3
      - 96
-     - 2,976 + 22,352 = 25,328
-     - 1,488 + 11,176 = 12,664
-     - 18,996
-     - 9,498
+     - 2,976 + 22,352 + 64 = 25,392
+     - 1,488 + 11,176 + 64 = 12,728
+     - 19,044
+     - 9,546
    * - 4
      - 128
-     - 1,984 + 16,256 = 18,240
-     - 992 + 8,128 = 9,120
-     - 18,240
-     - 9,120
+     - 1,984 + 16,256 + 64 = 18,304
+     - 992 + 8,128 + 64 = 9,184
+     - 18,304
+     - 9,184
    * - 5
      - 160
-     - 1,984 + 13,208 = 15,192
-     - 992 + 6,604 = 7,596
-     - 18,990
-     - 9,495
+     - 1,984 + 13,208 + 64 = 15,256
+     - 992 + 6,604 + 64 = 7,660
+     - 19,070
+     - 9,575
 
-The scaled figures, with the tail, must stay under 19,100 and 9,600 cycles.
+The scaled figures must stay under 19,100 and 9,600 cycles, which the tail of 64 leaves 30 and 25 cycles of room at
+160 correlators.
+
+Array size
+~~~~~~~~~~
+
+The first synthesis at 128 correlators gave 64,925 cells (18,850 registers), 67,705 once placed. At 96 it gave 51,347.
+96 correlators therefore come nearest the planned 50,000 cells as placed, and ``PCC_LANES`` is 3. The array builds at
+3, 4 and 5 lanes, and the reference model and the search unit's own checks agree at each.
 
 Buffer rotation
 ~~~~~~~~~~~~~~~
@@ -312,11 +320,37 @@ Decision latency
 ~~~~~~~~~~~~~~~~
 
 The latency is counted from the start of the first of the two frames that the sweep decides on. With F = 1 a frame is
-1.0176 us, so the pair is complete after 2.035 us and the sweep adds its length. At 128 correlators this is 2.035 +
-17.3 = 19.3 us at full rate and 2.035 + 18.3 = 20.3 us in listen mode, 19 and 20 symbol periods against the 27 allowed.
-At 96 correlators the listen sweep takes 25.4 us, and the decision 27.4 us (27 symbols), which the requirements accept
-for the smaller array. A preamble that starts after the first frame of a pair has begun can be missed by that sweep, so
-the worst case over arrival time is about two sweeps, near 41 symbols at 128 correlators.
+1.0176 us, so the pair is complete after 2.035 us. The sweep starts about 60 clk_core cycles later (the last write of
+the fold, and 48 cycles of shadow loads for the first task), and its length follows.
+
+.. list-table:: Decision latency in symbol periods (1.0176 us), reference model, T_TAIL 64, start delay 60 cycles
+   :header-rows: 1
+
+   * - N_CORR
+     - Full rate
+     - Listen
+     - Worst over arrival, full rate
+     - Worst over arrival, listen
+   * - 96
+     - 25.6
+     - 27.2
+     - 50.6
+     - 54.2
+   * - 128
+     - 19.0
+     - 20.2
+     - 37.0
+     - 40.2
+   * - 160
+     - 16.2
+     - 17.2
+     - 32.2
+     - 34.2
+
+At the chosen 96 correlators the listen-mode decision takes 27.2 symbol periods, 0.2 over the 27 that the requirements
+give for the planned 128, which they accept for the smaller array with its slower sweep. A preamble that starts after
+the first frame of a pair has begun can be missed by that sweep (or, rarely, misjudged, see CFAR), so the worst case
+over arrival time is about two sweeps.
 
 Restart
 ~~~~~~~
@@ -353,8 +387,8 @@ Pipeline and budgets at SS, 0.63 V, 100 C
      - 1
      - about 450 ps with scan flop, OCV and uncertainty
    * - magnitudes and product
-     - 3
-     - pipelined
+     - 4
+     - absolute values, magnitudes, two partial products, their sum
 
 Clocks and modes
 ----------------
