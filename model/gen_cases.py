@@ -148,7 +148,7 @@ def write_case(case, folder):
         assert outcomes[0] == first.fields()
 
     expect = [int(case.full), case.fold_symbols, case.threshold, case.peak_floor, first.result, first.score,
-              int(first.decided), same]
+              int(first.decided), same, leader(first.codes)[0].q]
     with open(os.path.join(folder, case.name + ".adc.hex"), "w") as f:
         f.write(hex_lines(words, 6))
     with open(os.path.join(folder, case.name + ".expect.hex"), "w") as f:
@@ -231,7 +231,7 @@ FOLD_SYMBOLS lines a frame in both modes) and is meant to be played in a loop wi
 Expected results
 ----------------
 
-``NAME.expect.hex`` holds eight 32-bit words, one a line:
+``NAME.expect.hex`` holds nine 32-bit words, one a line:
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +255,8 @@ Expected results
    * - 7
      - 1 if every later sweep must give the same outcome: the same CODE, PRF, PHASE and OFFSET, or no
        decision when word 6 is 0
+   * - 8
+     - highest Q of the first sweep, that of the decided code when word 6 is 1
 
 When word 6 is 0, words 4 and 5 are 0, the reset values that RESULT and SCORE keep. Word 7 is 1 only
 where the model gave the same outcome for every pair of consecutive frames of the looped file over a

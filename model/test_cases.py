@@ -6,7 +6,7 @@ import sys
 import numpy as np
 import pytest
 
-from pcc_model import Geometry, sweep_pair, words_to_samples
+from pcc_model import Geometry, leader, sweep_pair, words_to_samples
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
@@ -39,8 +39,8 @@ def test_expected_results_follow_from_the_streams():
     for name, lines in listed():
         expect = read_hex(os.path.join(CASES, name + ".expect.hex"), 8)
         words = read_hex(os.path.join(CASES, name + ".adc.hex"), 6)
-        assert len(expect) == 8 and len(words) == int(lines)
-        full, fold, threshold, floor, result, score, decided, same = expect
+        assert len(expect) == 9 and len(words) == int(lines)
+        full, fold, threshold, floor, result, score, decided, same, q_top = expect
         g = Geometry(bool(full), fold)
         assert len(words) % g.words_per_frame == 0 and len(words) >= 2 * g.words_per_frame
         assert all(w >> 20 == 1 for w in words)
@@ -49,6 +49,8 @@ def test_expected_results_follow_from_the_streams():
         i, q = words_to_samples(np.array(words), bool(full))
         r = sweep_pair(i, q, 0, g, threshold, floor)
         assert (r.result, r.score, int(r.decided)) == (result, score, decided), name
+        top, _ = leader(r.codes)
+        assert q_top == top.q and (not decided or top.code == result & 0x1F), name
         assert same in (0, 1)
 
 
