@@ -28,10 +28,98 @@ proc slow_libraries {} {
 
 proc read_constraints {{sdc constraints/pcc_flow.sdc}} {
   global platform settings
+  # a constraint whose objects match nothing has no effect, so the stage stops on it
+  utl::teeStringBegin
   read_sdc $sdc
+  set log [utl::teeStringEnd]
+  set unmatched [regexp -all -line -inline {^\[WARNING STA-\d+\] .*(?:not found|does nothing).*$} $log]
+  if {[llength $unmatched]} {
+    utl::error FLW 1 "$sdc: [llength $unmatched] constraints match nothing"
+  }
   source $platform/setRC.tcl
   # clock nets are routed high, so estimate them on M5 and not at the platform's 51 ohm/um
   set_wire_rc -clock -layer M5
+}
+
+# constraint gaps; the reset inputs have no input delay, only a set_max_delay
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops \
+    -generated_clocks -clock_gating
+  set gaps [string trim [utl::teeStringEnd]]
+  if {$gaps ne ""} {
+    utl::error FLW 2 "check_setup found gaps in the constraints"
+  }
+}
+
+# every supply pin on a net, after global_connect
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 3 "[llength $open] supply pins unconnected, such as [lrange $open 0 3]"
+  }
+}
+
+# legality of the cells placed so far (macros, taps); cells not yet placed are passed over
+proc check_fixed_placement {report} {
+  set block [ord::get_db_block]
+  file delete $report
+  if {![catch {check_placement -report_file_name $report}]} return
+  set faults {}
+  set category ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    regexp {^"(\w+)": \{"description"} $line -> category
+    foreach {match name} [regexp -all -inline {"name": "([^"]*)"} $line] {
+      set inst [$block findInst [string map {\\\\ \\} $name]]
+      if {$inst ne "NULL" && [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+      lappend faults "$category:$name"
+    }
+  }
+  close $file
+  if {[llength $faults] || $category eq ""} {
+    utl::error FLW 4 "[llength $faults] placement faults among placed cells, such as [lrange $faults 0 2]"
+  }
+}
+
+# macros inside the core, off every placement blockage, and with their halos apart; place_macro
+# and check_placement pass a macro over the keep-out or against its neighbour
+proc check_macros {halo} {
+  set block [ord::get_db_block]
+  set margin [expr {int(round($halo * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+  set core [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+  set faults {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$macro getName] outside the core"
+    }
+    foreach blockage [$block getBlockages] {
+      set other [$blockage getBBox]
+      if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax] && [$box yMax] > [$other yMin] && [$box yMin] < [$other yMax]} {
+        lappend faults "[$macro getName] over a placement blockage"
+      }
+    }
+    foreach neighbour $macros {
+      if {$neighbour eq $macro} continue
+      set other [$neighbour getBBox]
+      if {[$box xMax] + 2 * $margin > [$other xMin] && [$box xMin] < [$other xMax] + 2 * $margin &&
+          [$box yMax] + 2 * $margin > [$other yMin] && [$box yMin] < [$other yMax] + 2 * $margin} {
+        lappend faults "[$macro getName] within two halos of [$neighbour getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 5 "[llength $faults] macro placement faults: [lrange $faults 0 3]"
+  }
 }
 
 proc routing_layers {} {

@@ -4,6 +4,7 @@ read_libraries
 read_verilog $build/synth.v
 link_design pcc
 read_constraints
+check_constraints
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -116,6 +117,7 @@ tapcell -distance [dict get $settings tap_distance] -tapcell_master TAPCELL_ASAP
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -130,6 +132,8 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
+check_macros [dict get $settings macro_halo]
+check_fixed_placement $build/floorplan_placement.json
 
 # pins by edge; clk_pll just west of the keep-out
 set pin_layers [dict get $settings pin_layers]

@@ -64,4 +64,6 @@ foreach inst [$block getInsts] {
 }
 puts "place: $swapped selector and test mux cells in SLVT"
 
+check_supply_pins
+check_constraints
 save_stage 3_global

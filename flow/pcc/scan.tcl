@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
+check_supply_pins
 
 set left 0
 foreach inst [$block getInsts] {
