@@ -21,3 +21,9 @@ sdc = ["constraints/pcc_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in and scan_en unread"

@@ -1,5 +1,5 @@
 source flow/pcc/setup.tcl
-load_stage 3_global
+load_stage 3_stitch
 
 estimate_parasitics -placement
 repair_design
