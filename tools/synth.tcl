@@ -40,7 +40,7 @@ set_dont_touch [get_cells {u_clocks.u_gate_pll u_clocks.u_gate_adc u_clocks.u_ga
 
 read_sdc -read_dir /opt/signoff constraints/pcc_flow.sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_design_area > $out/synth_area.txt
