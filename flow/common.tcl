@@ -1,26 +1,38 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-proc read_libraries {} {
+proc read_libraries {{corners SS}} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram_256x64.lef
-  foreach lib [slow_libraries] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [corner_libraries $corners] {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [corner_libraries $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
   # as in synthesis: no flop without a scan twin, none of the weakest sizes
   set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 }
 
-proc slow_libraries {} {
+# the kit's files of one corner (SS, TT or FF), as sign-off reads them; the sram has its typical
+# view alone, so every corner takes that
+proc corner_libraries {corner} {
   global platform
   set libdir $platform/lib/NLDM
   set libs {}
   foreach vt {LVT RVT SLVT} {
-    lappend libs {*}[lsort [glob $libdir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]]
-    lappend libs $libdir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach {part date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      lappend libs $libdir/asap7sc7p5t_${part}_${vt}_${corner}_nldm_$date
+    }
   }
   lappend libs $libdir/fakeram_256x64.lib
   return $libs
@@ -89,6 +101,23 @@ proc check_fixed_placement {report} {
   }
 }
 
+# every mode at both corners once the tree is built: the flow's constraints as func, and listen and
+# shift, which alone time hold between the ingress, register and core trees
+proc read_modes {} {
+  global platform
+  set ::clock_tree_built 1
+  read_sdc -mode func constraints/pcc_flow.sdc
+  foreach mode {listen shift} {
+    read_sdc -mode $mode constraints/pcc_$mode.sdc
+    foreach corner {SS FF} {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  set_mode func
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
 # macros inside the core, off every placement blockage, and with their halos apart; place_macro
 # and check_placement pass a macro over the keep-out or against its neighbour
 proc check_macros {halo} {
@@ -127,9 +156,9 @@ proc routing_layers {} {
   set_routing_layers -signal [dict get $settings signal_layers] -clock [dict get $settings clock_layers]
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners SS}} {
   global build
-  read_libraries
+  read_libraries $corners
   read_db $build/$name.odb
   read_constraints
   routing_layers

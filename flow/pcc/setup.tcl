@@ -12,11 +12,17 @@ set settings [dict create \
   west_gap 10.0 \
   tap_distance 25 \
   signal_layers M1-M7 \
-  clock_layers M4-M7 \
+  clock_layers M5-M7 \
   pin_layers {M4 M5} \
   pins_west {clk_adc rst_adc_n adc_valid adc_data*} \
   pins_south {clk_pll} \
   pins_north {reg_* wake rst_core_n rst_reg_n clk_reg scan_*} \
   lane_pattern {^u_search\.g_lane\\?\[(\d+)\\?\]\.} \
   lane_density 0.70 \
-  place_density 0.60]
+  place_density 0.60 \
+  clock_skew 40 \
+  hold_margin 10 \
+  route_adjustments {M1 0.5 M2 0.4 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15} \
+  fillers [concat {*}[lmap vt {R L SL} {
+    lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $cell _ASAP7_75t_ $vt }
+  }]]]
