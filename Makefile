@@ -2,6 +2,7 @@ include tools/tools.mk
 
 BLOCK := pcc
 BUILD := build/$(BLOCK)
+SPEF := $(wildcard build/signoff/$(BLOCK)/parasitics/*.spef)
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -9,11 +10,16 @@ FLOW := flow/common.tcl flow/pcc/setup.tcl
 export PCC_BUILD := $(BUILD)
 
 .PHONY: synth floorplan place grt early FORCE
+.PHONY: cts route final eco views pictures timing
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/5_place.def
 grt: $(BUILD)/6_grt.odb
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/final.gds
+eco: $(BUILD)/final.gds $(BUILD)/eco.gds
 early: build/signoff/$(BLOCK).early/report.json
 
 # content stamps: BUILD/NAME.md5 is rewritten only when the content of its inputs changed, so a
@@ -33,6 +39,10 @@ $(eval $(call stamp,stitch,$(BUILD)/3_global.odb $(FLOW) flow/pcc/stitch.tcl $(S
 $(eval $(call stamp,repair,$(BUILD)/3_stitch.odb $(FLOW) flow/pcc/repair.tcl $(SDC),$(BUILD)/3_stitch.odb))
 $(eval $(call stamp,detail,$(BUILD)/4_repair.odb $(FLOW) flow/pcc/detail.tcl $(SDC),$(BUILD)/4_repair.odb))
 $(eval $(call stamp,grt,$(BUILD)/5_place.odb $(FLOW) flow/pcc/grt.tcl $(SDC),$(BUILD)/5_place.odb))
+$(eval $(call stamp,cts,$(BUILD)/5_place.odb $(FLOW) flow/pcc/cts.tcl $(SDC),$(BUILD)/5_place.odb))
+$(eval $(call stamp,route,$(BUILD)/7_cts.odb $(FLOW) flow/pcc/route.tcl $(SDC),$(BUILD)/7_cts.odb))
+$(eval $(call stamp,final,$(BUILD)/8_route.odb $(FLOW) flow/pcc/final.tcl,$(BUILD)/8_route.odb))
+$(eval $(call stamp,eco,$(BUILD)/final.odb $(FLOW) flow/pcc/eco.tcl $(SDC) $(SPEF),$(BUILD)/final.odb))
 $(eval $(call stamp,early,$(BUILD)/5_place.def $(SDC) signoff/$(BLOCK).toml,$(BUILD)/5_place.def))
 
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -52,6 +62,55 @@ $(eval $(call stage,3_stitch,stitch,stitch,$(BUILD)/3_global.odb))
 $(eval $(call stage,4_repair,repair,repair,$(BUILD)/3_stitch.odb))
 $(eval $(call stage,5_place,detail,detail,$(BUILD)/4_repair.odb))
 $(eval $(call stage,6_grt,grt,grt,$(BUILD)/5_place.odb))
+$(eval $(call stage,7_cts,cts,cts,$(BUILD)/5_place.odb))
+$(eval $(call stage,8_route,route,route,$(BUILD)/7_cts.odb))
+$(eval $(call stage,final,final,final,$(BUILD)/8_route.odb))
+$(eval $(call stage,eco,eco,eco,$(BUILD)/final.odb))
+
+# gds by the platform's klayout technology and the flow's own streaming script, cells kept as
+# instances; the technology names its lefs relative to the def's folder
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x64.lef
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
+
+define stream
+$(BUILD)/$(1).gds: $(BUILD)/$(1).odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(BUILD)/$(1).def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(LOGS)/$(1)_gds.log 2>&1 || { tail -20 $(LOGS)/$(1)_gds.log; false; }
+endef
+
+$(eval $(call stream,final))
+$(eval $(call stream,eco))
+
+# handoff views of the routed block: gds, abstract, timing models and parasitics per corner (one
+# corner a session), netlist, and the mode constraints as they stand
+VIEWS := $(BUILD)/views
+views: $(BUILD)/eco.gds
+	mkdir -p $(VIEWS)/constraints
+	for corner in SS TT FF; do \
+	  PCC_CORNER=$$corner $(LAYOUT) flow/pcc/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/eco.gds $(VIEWS)/pcc.gds
+	cp $(BUILD)/eco.v $(VIEWS)/pcc.v
+	cp $(SDC) $(VIEWS)/constraints/
+
+# per-mode and per-corner timing of a stage, one session each (STAGE=8_route)
+STAGE ?= eco
+timing: $(BUILD)/$(STAGE).odb
+	for mode in func listen shift; do for corner in SS FF; do \
+	  PCC_STAGE=$(STAGE) PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/report_modes.tcl > $(LOGS)/timing_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(LOGS)/timing_$${mode}_$${corner}.log; exit 1; }; \
+	  grep "^$$mode:" $(LOGS)/timing_$${mode}_$${corner}.log; \
+	done; done
+
+pictures: doc/pcc_layout.png
+doc/pcc_layout.png: $(BUILD)/eco.gds flow/pcc/layout_picture.tcl
+	PICTURE=$@ PICTURE_DEF=$(BUILD)/eco.def QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/pcc/layout_picture.tcl
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 
