@@ -17,3 +17,9 @@ LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
 # simulation and equivalence, for the targets that others add
 SIMULATE = $(POPPY) sim
 PROVE = $(EQCHECK) --config
+
+# equivalence of a layout netlist with the RTL by eqcheck: NETLIST STAGES_DIR WORK_DIR RTL_FILES
+PROVE_NETLIST = THREADS=$(THREADS) LANES=$(LANES) tools/equiv.sh
+
+# four-state simulation with the kit's cell models and their timing left out; the top follows
+SIMULATE_FOUR_STATE = $(SIMULATE) --timescale 1ns/1ps -nospecify -D PCC_LANES=$(LANES) --threads $(THREADS) --build-threads $(THREADS) --top
