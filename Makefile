@@ -126,7 +126,8 @@ modes: $(BUILD)/5_place.odb
 	done
 
 check-floorplan: $(BUILD)/5_place.def
-	START_DEF=$(BUILD)/2_scan.def PLACED_DEF=$(BUILD)/5_place.def openroad -exit -no_splash flow/pcc/check_floorplan.tcl
+	START_DEF=$(BUILD)/2_scan.def PLACED_DEF=$(BUILD)/5_place.def SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	  openroad -exit -no_splash flow/pcc/check_floorplan.tcl
 
 picture: $(BUILD)/5_place.def
 	PICTURE=doc/pcc_placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/pcc/picture.tcl
@@ -145,3 +146,42 @@ model-test:
 
 function:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/signoff/$(BLOCK).function
+
+# continuous integration, up to detailed placement and without routing
+ci:
+	$(MAKE) lint
+	$(MAKE) model-test
+	$(MAKE) function
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) equiv
+	$(MAKE) check-floorplan
+
+# scan flush of a layout netlist (NETLIST=build/pcc/eco.v for the routed one), equivalence of the
+# placed netlist with the RTL, and the four-state check of the control outputs after reset
+DFT := build/dft
+NETLIST ?= $(BUILD)/5_place.v
+.PHONY: scan-flush equiv xcheck
+
+$(BUILD)/5_place.v: $(BUILD)/5_place.odb
+	PCC_STAGE=5_place $(LAYOUT) flow/pcc/netlist.tcl > $(LOGS)/netlist.log 2>&1 || { tail -20 $(LOGS)/netlist.log; false; }
+
+$(DFT)/cells.v: tests/scan/cell_models.tcl
+	@mkdir -p $(DFT)
+	CELL_MODELS=$@ yosys -q -c tests/scan/cell_models.tcl
+
+scan-flush: $(NETLIST) $(DFT)/cells.v
+	verilator --binary --timing -O1 -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --x-initial unique --top-module scan_flush_tb --Mdir $(DFT)/flush tests/scan/flush_tb.sv $(NETLIST) $(DFT)/cells.v \
+	  $(KIT_VERILOG)/fakeram_256x64.v > $(DFT)/flush_build.log 2>&1 || { tail -20 $(DFT)/flush_build.log; false; }
+	$(DFT)/flush/Vscan_flush_tb +chains=$(BUILD)/scan_chains.txt +verilator+rand+reset+2 > $(DFT)/flush.log 2>&1; \
+	  status=$$?; grep "^flush:" $(DFT)/flush.log; exit $$status
+
+equiv: $(BUILD)/5_place.v
+	$(PROVE_NETLIST) $(BUILD)/5_place.v $(BUILD)/stages $(DFT)/equiv $(RTL)
+
+xcheck:
+	@mkdir -p $(DFT)
+	$(SIMULATE_FOUR_STATE) xcheck_pcc $(RTL) $(KIT_CELLS) tb/xcheck_pcc.sv > $(DFT)/xcheck.log 2>&1; \
+	  status=$$?; grep "xcheck:" $(DFT)/xcheck.log | head -20; exit $$status

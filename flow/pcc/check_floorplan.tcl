@@ -186,5 +186,125 @@ foreach bterm [$block getBTerms] {
 }
 expect {[llength $high] == 0} "nothing above [lindex $target_layers 1] ($high)"
 
+# scan chains, traced through buffers and inverters from each scan_in
+set chain_count 8
+proc repeater {inst} {
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+# scan inputs and output ports reached from a net, with the inverters passed on the way
+proc scan_loads {net} {
+  set found {}
+  set pending [list $net 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending net inversions]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list [$bterm getName] $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list $inst $inversions]
+      } elseif {[repeater $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output [expr {$inversions + [string match INV* [[$inst getMaster] getName]]}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set roots [dict create]
+proc clock_root {flop} {
+  global roots
+  set net [[$flop findITerm CLK] getNet]
+  set key [$net getName]
+  if {[dict exists $roots $key]} { return [dict get $roots $key] }
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![repeater $driver]} {
+      dict set roots $key [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+      return [dict get $roots $key]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set scan_flops [lmap inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+set recorded [dict create]
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set file [open $::env(SCAN_CHAINS)]
+  gets $file
+  while {[gets $file line] >= 0} {
+    dict set recorded [lindex $line 0] [lrange $line 1 2]
+  }
+  close $file
+}
+set visited [dict create]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set order {}
+  set inversions 0
+  set end ""
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] scan loads after [llength $order] flops"
+      break
+    }
+    lassign [lindex $loads 0] next passed
+    incr inversions $passed
+    if {[string match scan_out* $next]} {
+      set end $next
+      break
+    }
+    if {[dict exists $visited [$next getName]]} {
+      set end "[$next getName] reached twice"
+      break
+    }
+    dict set visited [$next getName] $chain
+    lappend order $next
+    incr inversions
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set end "[$next getName] drives nothing"
+      break
+    }
+  }
+  set length [llength $order]
+  lappend lengths $length
+  expect {$end eq "scan_out\[$chain\]"} "chain $chain: scan_in\[$chain\] to $end, $length flops, $inversions inversions"
+
+  set domains {}
+  foreach flop $order {
+    set root [clock_root $flop]
+    if {[lindex $domains end] ne $root} { lappend domains $root }
+  }
+  expect {[llength $domains] <= 2} "chain $chain changes clock domain [expr {[llength $domains] - 1}] times ($domains)"
+  set cut {}
+  foreach flop $order next [lrange $order 1 end] {
+    if {![regexp {^(.*)stage1_q(.*)$} [$flop getName] -> head tail]} continue
+    if {$next eq "" || [$next getName] ne "${head}stage2_q$tail"} { lappend cut [$flop getName] }
+  }
+  expect {[llength $cut] == 0} "chain $chain: every synchronizer first stage shifts into its own second stage ($cut)"
+  if {[dict exists $recorded $chain]} {
+    expect {[dict get $recorded $chain] eq [list $length $inversions]} \
+      "chain $chain as recorded: [dict get $recorded $chain] (length, inversions)"
+  }
+}
+expect {[dict size $recorded] == 0 || [dict size $recorded] == $chain_count} "[dict size $recorded] chains recorded"
+expect {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains balanced ($lengths)"
+expect {[dict size $visited] == [llength $scan_flops]} "[dict size $visited] of [llength $scan_flops] scan flops in chains"
+
 puts "check_floorplan: $failures failures"
 if {$failures} { exit 1 }
