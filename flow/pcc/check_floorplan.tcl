@@ -298,8 +298,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   expect {[llength $cut] == 0} "chain $chain: every synchronizer first stage shifts into its own second stage ($cut)"
   if {[dict exists $recorded $chain]} {
-    expect {[dict get $recorded $chain] eq [list $length $inversions]} \
-      "chain $chain as recorded: [dict get $recorded $chain] (length, inversions)"
+    # repair adds inverter pairs, so only the parity of the inversions is held
+    lassign [dict get $recorded $chain] recorded_length recorded_inversions
+    expect {$length == $recorded_length && $inversions % 2 == $recorded_inversions % 2} \
+      "chain $chain as recorded: $recorded_length flops, $recorded_inversions inversions"
   }
 }
 expect {[dict size $recorded] == 0 || [dict size $recorded] == $chain_count} "[dict size $recorded] chains recorded"
