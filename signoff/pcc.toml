@@ -1,4 +1,4 @@
-include = "signoff/pcc.limits.toml"
+include = ["signoff/pcc.limits.toml", "signoff/pcc_logic.toml"]
 design = "design.json"
 patience = 3
 
