@@ -56,6 +56,8 @@ def case_list():
         Case("full_fold3_code17", True, "length-127 code, FOLD_SYMBOLS 3", fold_symbols=3, code=17, phase=77, offset=4),
         Case("listen_fold8_code05", False, "length-31 code at full scale, bins saturate", fold_symbols=8, code=5,
              phase=11, offset=9, amplitude=20.0),
+        Case("listen_fold8_code04", False, "length-31 code in the last bin of each word, low bins saturate",
+             fold_symbols=8, code=4, phase=11, offset=3, amplitude=16.0),
         Case("full_silent", True, "zeros with adc_valid high", amplitude=0.0, sigma=0.0),
         Case("listen_silent", False, "zeros with adc_valid high", amplitude=0.0, sigma=0.0),
         Case("full_noise", True, "noise only", amplitude=0.0),
