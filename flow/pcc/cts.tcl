@@ -4,6 +4,9 @@ load_stage 5_place {SS FF}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# a buffer at every port that switches; they are legalized with the repairs below
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # the srams would get a macro tree of their own, clocked well ahead of the registers, so their
 # clock pins leave the net here and join the register tree once it is built
 set srams {}
