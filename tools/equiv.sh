@@ -33,10 +33,12 @@ gatesyn ref --top pcc "${lib_flags[@]}" -D PCC_LANES=$lanes --ignore-assertions 
   --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${rtl[@]}" \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-# the netlist without scan_out and without the taps, which have no function
-perl -0pe 's/,\s*scan_out\)/)/; s/\boutput\s+\[7:0\]\s+scan_out;/wire [7:0] scan_out;/; s/^\s*TAPCELL_\w+\s+\S+\s*\(\s*\);\n//mg' \
-  "$netlist" > "$work/in/net.v"
+# the netlist without scan_out, with scan_en tied low where it enters the enable tree, and without
+# the taps, which have no function; constants alone left the chains shifting in the candidate
+perl -0pe 's/,\s*scan_out\)/)/; s/\boutput\s+\[7:0\]\s+scan_out;/wire [7:0] scan_out;/; s/\(scan_en\)/(1'"'"'b0)/g;' \
+  -e 's/^\s*TAPCELL_\w+\s+\S+\s*\(\s*\);\n//mg' "$netlist" > "$work/in/net.v"
 grep -q "wire \[7:0\] scan_out;" "$work/in/net.v" || { echo "equiv: scan_out not found in $netlist"; exit 1; }
+if grep -q "(scan_en)" "$work/in/net.v"; then echo "equiv: scan_en still read in the netlist copy"; exit 1; fi
 cp -r "$stages" "$work/in/stages"
 
 quoted=$(printf "'%s', " "${libs[@]}")
@@ -55,6 +57,7 @@ control_rule: off
 constants: {scan_en: 0}
 reset: {rst_adc_n: 0, rst_core_n: 0, rst_reg_n: 0}
 reset_cycles: 4
+unset_registers: chosen_after_reset
 hints: ['in/stages']
 budget_wall_s: $budget
 threads: $threads
