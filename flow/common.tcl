@@ -46,7 +46,7 @@ proc read_constraints {{sdc constraints/pcc_flow.sdc}} {
   set log [utl::teeStringEnd]
   set unmatched [regexp -all -line -inline {^\[WARNING STA-\d+\] .*(?:not found|does nothing).*$} $log]
   if {[llength $unmatched]} {
-    utl::error FLW 1 "$sdc: [llength $unmatched] constraints match nothing"
+    utl::error FLW 1 "$sdc: constraints on objects that match nothing ([llength $unmatched] warnings)"
   }
   source $platform/setRC.tcl
   # clock nets are routed high, so estimate them on M5 and not at the platform's 51 ohm/um
