@@ -6,6 +6,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # a buffer at every port that switches; they are legalized with the repairs below
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+# buffer_ports passes over scan_mode, which the constraints hold by case analysis
+insert_buffer -net scan_mode -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_mode_port -net_name scan_mode_port
 
 # the srams would get a macro tree of their own, clocked well ahead of the registers, so their
 # clock pins leave the net here and join the register tree once it is built

@@ -22,7 +22,7 @@ set settings [dict create \
   place_density 0.60 \
   clock_skew 40 \
   hold_margin 10 \
-  route_adjustments {M1 0.5 M2 0.4 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15} \
+  route_adjustments {M1 0.5 M2 0.4 M3 0.15 M4 0.15 M5 0.1 M6 0.1 M7 0.1} \
   fillers [concat {*}[lmap vt {R L SL} {
     lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $cell _ASAP7_75t_ $vt }
   }]]]
