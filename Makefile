@@ -185,3 +185,18 @@ xcheck:
 	@mkdir -p $(DFT)
 	$(SIMULATE_FOUR_STATE) xcheck_pcc $(RTL) $(KIT_CELLS) tb/xcheck_pcc.sv > $(DFT)/xcheck.log 2>&1; \
 	  status=$$?; grep "xcheck:" $(DFT)/xcheck.log | head -20; exit $$status
+
+# the project's own measures on the routed layout: clk_core insertion and skew in func and listen at
+# each corner (on sign-off's parasitics), utilization at the start and the end, and the SLVT share
+.PHONY: measures
+measures: $(BUILD)/eco.def
+	for mode in func listen; do for corner in SS TT FF; do \
+	  PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/check_clock.tcl > $(LOGS)/clock_$${mode}_$$corner.log 2>&1 \
+	    || { tail -3 $(LOGS)/clock_$${mode}_$$corner.log; exit 1; }; \
+	  grep "sinks" $(LOGS)/clock_$${mode}_$$corner.log; \
+	done; done
+	for def in $(BUILD)/2_scan.def $(BUILD)/eco.def; do \
+	  PCC_DEF=$$def $(LAYOUT) flow/pcc/report_cells.tcl > $(LOGS)/cells_$$(basename $$def .def).log 2>&1 \
+	    || { tail -3 $(LOGS)/cells_$$(basename $$def .def).log; exit 1; }; \
+	  grep "utilization" $(LOGS)/cells_$$(basename $$def .def).log; \
+	done
