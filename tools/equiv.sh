@@ -34,7 +34,7 @@ gatesyn ref --top pcc "${lib_flags[@]}" -D PCC_LANES=$lanes --ignore-assertions 
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # the netlist without scan_out, with scan_en tied low where it enters the enable tree, and without
-# the taps, which have no function; constants alone left the chains shifting in the candidate
+# the taps, which have no function; with the constant alone no relation between the registers was found
 perl -0pe 's/,\s*scan_out\)/)/; s/\boutput\s+\[7:0\]\s+scan_out;/wire [7:0] scan_out;/; s/\(scan_en\)/(1'"'"'b0)/g;' \
   -e 's/^\s*TAPCELL_\w+\s+\S+\s*\(\s*\);\n//mg' "$netlist" > "$work/in/net.v"
 grep -q "wire \[7:0\] scan_out;" "$work/in/net.v" || { echo "equiv: scan_out not found in $netlist"; exit 1; }
@@ -50,7 +50,7 @@ verilog_design1_top: 'pcc'
 verilog_design2_top: 'pcc'
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [clk_pll, clk_adc, clk_reg, scan_clk]
 control_rule: off
