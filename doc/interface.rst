@@ -135,7 +135,7 @@ Ports
      - 8
      - scan_clk
      - north
-     - scan chain outputs; low until the chains are stitched
+     - scan chain outputs, each the last flop of its chain in every mode
 
 Clocks
 ~~~~~~
@@ -310,5 +310,6 @@ Scan
 ----
 
 In scan mode (``scan_mode`` 1) clk_core, the ingress clock and the register clock are all ``scan_clk``, and the eight
-chains shift from ``scan_in`` to ``scan_out`` while ``scan_en`` is 1. The chain lengths and order are set by the layout
-and recorded in the integration notes.
+chains shift from ``scan_in`` to ``scan_out`` while ``scan_en`` is 1. Every scan flop of ASAP7 has an inverting output,
+so each chain inverts once a flop. The chains are stitched by location in the layout; their lengths, inversions and
+end flops are listed in the integration notes (doc/integration.rst).

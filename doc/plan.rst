@@ -456,8 +456,8 @@ flop shifts on scan_clk.
      - ``scan_mode`` 1
 
 In shift, ``scan_en`` is a timed input on scan_clk, so the enable net, shift paths and capture paths are timed at 10 ns.
-The flow's own SDC leaves ``scan_en`` free, so that hold is repaired on chain hops between the short ingress and register
-roots and the clk_core tree. In listen mode the FIFO paths from clk_adc to clk_core are timed as synchronous 2.0 ns paths.
+The flow's own SDC leaves ``scan_en`` free, and the flow repairs hold in the shift mode as well, so that the chain hops
+between the short ingress and register roots and the clk_core tree are repaired where shift needs it. In listen mode the FIFO paths from clk_adc to clk_core are timed as synchronous 2.0 ns paths.
 
 The insertion budget of clk_core, from either source port to any sink, is 350 ps: selector 50, trunk 90, tree 180 and
 30 of margin, with 80 ps of skew. The selector, the trunks and the top of the tree use SLVT cells and route on M5 and
@@ -468,8 +468,9 @@ Resets and crossings
 
 ``rst_adc_n``, ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through a reset synchronizer
 in their own domain. Only the reset synchronizers and the clock selector registers have an asynchronous reset, because
-no ASAP7 scan flop has one. Control registers reset synchronously; datapath registers that are loaded before use have
-no reset.
+no ASAP7 scan flop has one, and these 21 flops are left out of the scan chains, as are the eight synchronizer flops of
+the selector that run on clk_pll and clk_adc alone. Control registers, the toggles of the crossings among them, reset
+synchronously; datapath registers that are loaded before use have no reset.
 
 Crossings use three schemes:
 
