@@ -145,7 +145,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 function:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/signoff/$(BLOCK).function
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK).function
 
 # continuous integration, up to detailed placement and without routing
 ci:
@@ -157,6 +157,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
+	$(MAKE) xcheck
 
 # scan flush of a layout netlist (NETLIST=build/pcc/eco.v for the routed one), equivalence of the
 # placed netlist with the RTL, and the four-state check of the control outputs after reset
@@ -200,3 +201,11 @@ measures: $(BUILD)/eco.def
 	    || { tail -3 $(LOGS)/cells_$$(basename $$def .def).log; exit 1; }; \
 	  grep "utilization" $(LOGS)/cells_$$(basename $$def .def).log; \
 	done
+
+# every level from the RTL to the routed, filled and streamed layout, ECO included, then the whole
+# sign-off and the project's own scripts; each runs, and the target fails if any failed
+signoff: eco views
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) || status=1; \
+	for target in measures check-floorplan scan-flush xcheck mode-switch; do $(MAKE) $$target || status=1; done; \
+	exit $$status
