@@ -132,3 +132,44 @@ Second review
      - A cycle with ``adc_valid`` low after the first valid word is lost sample time. The next word restarts the folds
        and drops the sweep, as a dropped FIFO word does.
      - bench gap run with a source that keeps running
+   * - S6
+     - With the common frames of S1, a preamble that begins inside a pair still leaves fold A with little or no
+       preamble. Every score is then fold-A noise times a fold-B sum, and choosing the passing code with the highest
+       peak decided a wrong code or PRF at up to 19 of 64 arrival times in the reference model.
+     - high
+     - The sweep decides on the highest peak-to-mean ratio Q, only with a margin of 1.5 over every other code
+       (specification, CFAR). Still open: a wider model run leaves 1 to 16 wrong decisions in 508 sweeps for some
+       codes, mostly the right code at a wrong phase or offset, listed in the specification.
+     - model tests of arrival times; bench case full_midpair_code02 (decides code 5 where code 2 was sent, as the
+       model does)
+
+Faults found since
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A mode request synchronized into each selector side on its own and reversed during a switch can start both
+       clock gates.
+     - high
+     - The clk_pll side arbitrates and grants the clk_adc side through a synchronizer, changing the grant only after
+       the other side has answered.
+     - bench mode_switch run with reversed requests; mode-switch netlist simulation
+   * - F2
+     - STATUS.FULL_RATE read 0 in the first access after a register reset while the core still ran on clk_pll.
+     - low
+     - The synchronizer of the selector state into the register domain takes no reset.
+     - bench reset_reg run
+   * - F3
+     - The toggles of the crossings had no reset, so in a four-state simulation DECIDED and ``wake`` stayed unknown
+       after reset.
+     - medium
+     - Both toggles reset in their own domain; the receivers follow them while either side is in reset.
+     - make xcheck

@@ -58,9 +58,11 @@ delay, which the Liberty views give. The views assume a BUFx2 driver and a 10 fF
 Power
 -----
 
-The grid has M1 and M2 rails and straps on M5 and above. The chip grid is expected to reach the block's top straps at
-the feed points given in signoff/pcc.toml ([power] sources), whose pitch is stated there. The static IR drop limit of
-3% is the block's own share; the chip's drop down to these points comes on top of it.
+The grid has M1 and M2 rails and straps on M5 and M6. The chip grid must cross the block every 40 um at most and
+connect to every M6 strap of VDD and VSS where it crosses it; the sign-off feeds the block at exactly these points
+(signoff/pcc.toml, [power] sources, 140 points a net). The static IR drop limit of 3% is the block's own share; the
+chip's drop down to these points comes on top of it. Fed on only four straps a net at the same pitch, the block's drop
+was 4.4 and 4.6%.
 
 Scan
 ----

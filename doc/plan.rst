@@ -457,11 +457,16 @@ flop shifts on scan_clk.
 
 In shift, ``scan_en`` is a timed input on scan_clk, so the enable net, shift paths and capture paths are timed at 10 ns.
 The flow's own SDC leaves ``scan_en`` free, and the flow repairs hold in the shift mode as well, so that the chain hops
-between the short ingress and register roots and the clk_core tree are repaired where shift needs it. In listen mode the FIFO paths from clk_adc to clk_core are timed as synchronous 2.0 ns paths.
+between the register root (about 120 ps of insertion) and the clk_core tree are repaired where shift needs it. The
+ingress root is balanced with the clk_core tree, because clk_adc reaches both. In func and listen the scan ports' paths
+to and from the chain ends are bounded by one scan_clk period with ``set_max_delay -ignore_clock_latency`` and keep their
+hold checks, because the flops' scan-input checks in Liberty do not depend on ``scan_en``. In listen mode the FIFO
+paths from clk_adc to clk_core are timed as synchronous 2.0 ns paths.
 
 The insertion budget of clk_core, from either source port to any sink, is 350 ps: selector 50, trunk 90, tree 180 and
-30 of margin, with 80 ps of skew. The selector, the trunks and the top of the tree use SLVT cells and route on M5 and
-above.
+30 of margin, with 80 ps of skew. The trunk and the tree are built as one tree from the selector's output, so only the
+selector's share and the total can be measured. The selector and the whole tree use SLVT cells, and the tree above
+its leaves routes on M5 to M7 at double spacing.
 
 Resets and crossings
 --------------------
@@ -505,4 +510,7 @@ Pins: the ADC interface on the west edge, clk_pll on the south edge beside the k
 ``rst_core_n`` and scan on the north edge. Signals and clocks route on M1 to M7. The SRAMs block M1 to M4, so signals
 cross them on M5 to M7.
 
-The power grid has M1 and M2 rails and straps on M5 and above, with straps over the SRAMs' M4 supply pins.
+The power grid has M1 and M2 rails and straps on M5 and M6, with straps over the SRAMs' M4 supply pins. Its static drop
+depends on where the chip grid feeds it. The sign-off feeds every M6 strap of both nets where a chip grid crossing the
+block every 40 um would meet it (140 points a net); fed on four straps a net at that pitch, the drop was 4.4 and 4.6%
+against the 3% limit.
