@@ -202,6 +202,13 @@ measures: $(BUILD)/eco.def
 	  grep "utilization" $(LOGS)/cells_$$(basename $$def .def).log; \
 	done
 
+# mode switches on the routed netlist under traffic: every clk_core phase at the selector's OR3 and a
+# decision after the last switch; four threads
+ROUTED := $(firstword $(wildcard $(BUILD)/eco.v) $(BUILD)/final.v)
+.PHONY: mode-switch
+mode-switch: $(ROUTED) $(DFT)/cells.v
+	tclsh tests/mode_switch/run.tcl $(ROUTED) $(DFT)/cells.v $(KIT_VERILOG)/fakeram_256x64.v build/modesw 4
+
 # every level from the RTL to the routed, filled and streamed layout, ECO included, then the whole
 # sign-off and the project's own scripts; each runs, and the target fails if any failed
 signoff: eco views
