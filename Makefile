@@ -207,7 +207,7 @@ measures: $(BUILD)/eco.def
 ROUTED := $(firstword $(wildcard $(BUILD)/eco.v) $(BUILD)/final.v)
 .PHONY: mode-switch
 mode-switch: $(ROUTED) $(DFT)/cells.v
-	tclsh tests/mode_switch/run.tcl $(ROUTED) $(DFT)/cells.v $(KIT_VERILOG)/fakeram_256x64.v build/modesw 4
+	tclsh tests/mode_switch/run.tcl $(ROUTED) $(DFT)/cells.v tests/models/fakeram_256x64.v build/modesw 4
 
 # every level from the RTL to the routed, filled and streamed layout, ECO included, then the whole
 # sign-off and the project's own scripts; each runs, and the target fails if any failed
