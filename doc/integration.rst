@@ -67,9 +67,37 @@ was 4.4 and 4.6%.
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by location in the layout, and their lengths
-and inversions are written by the flow to build/pcc/scan_chains.txt. ASAP7's scan flops have an inverting output, so a
-chain's output is the shifted pattern inverted once for each inverting hop, as that file lists.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after global placement. Every scan flop
+of ASAP7 has an inverting output, so a chain of odd length delivers its pattern inverted. Inverter pairs that repair
+adds in chain hops do not change that. The flow writes each chain's end flops to build/pcc/scan_chains.txt, because
+they move whenever the block is placed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - ``scan_out``
+     - Clock roots, from ``scan_in``
+   * - 0, 1, 4, 6
+     - 1,843
+     - inverted
+     - clk_core
+   * - 3
+     - 1,843
+     - inverted
+     - clk_core, then the register clock
+   * - 5, 7
+     - 1,844
+     - true
+     - clk_core
+   * - 2
+     - 1,844
+     - true
+     - clk_core, then the ingress clock
+
+The 21 flops with an asynchronous reset (reset synchronizers and clock selector registers) and the eight selector
+synchronizer flops on clk_pll and clk_adc are not in any chain.
 
 Floorplan
 ---------
