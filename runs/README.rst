@@ -89,3 +89,12 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0
      - 55,569 cells
+   * - whole sign-off at a2da5d1
+     - R06
+     - sign-off
+     - +35.1 ps
+     - 0
+     - +9.7 ps
+     -
+     - 0 router, 1 deck marker
+     - 55,813 cells
