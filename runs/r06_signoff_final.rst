@@ -58,6 +58,11 @@ Failing item:
            note: the deck ran on 68 of the die's 336 windows; --seed draws others
            note: 31192 markers lie in 15 rules that stock blocks break too, and are not judged
 
+The ECO stage was then given a step that mirrors each cell under such a marker in its row and routes its nets again.
+On this layout the detailed route after the mirror ended with 5 violations (DRT-9910, "this layout does not close"),
+against 0 before, so the step was taken out again and the layout signed off above was kept. The marker stands in
+signoff/pending.
+
 Main figures: setup +35.1 ps in func at SS (+126.1 ps listen, +685.5 ps shift), hold +9.7 ps at FF in every mode,
 clock latency 257 ps and skew 21 ps (sign-off's own figures over all clocks), clock slew 33 ps at TT, IR drop 1.20% on
 VDD and 1.12% on VSS, 72.1 mW on the full-rate workload, 55,813 placed cells, utilization 48.8%, 461,274 um of wire.
