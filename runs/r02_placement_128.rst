@@ -24,4 +24,5 @@ The worst paths in func were the cell's chip select and 14-bit add (+14 ps), the
 product (+16 ps), and the broadcast group stage into the accumulators (+49 and +62 ps). The product was split over two
 cycles in the RTL after this run. Placing the lanes in bands raised wire length from 463,000 to 695,000 um and
 overflow from 0 to 16 edges, because the broadcast group registers carry no lane index in their names and were left
-out of the bands. The run was not repeated at 128 once the array size was set to 96 (R01).
+out of the bands. The run was not repeated at 128 once the array size was set to 96 (R01). The placement picture of
+this run is doc/pcc_placement.png.

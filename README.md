@@ -4,7 +4,7 @@ Aalenian-PCC is a blind preamble-code and PRF classifier for the listen-mode rec
 5-bit I/Q ADC samples modulo the symbol length of both IEEE 802.15.4 HRP PRFs, correlates two consecutive folds
 against all 24 ternary preamble codes at every code phase and sample offset in an array of 96 correlator cells, and
 raises `wake` with the code, PRF, phase and score when one code's peak-to-mean ratio stands out. It is one flat block,
-`pcc`, in ASAP7: about 55,600 cells and six fakeram_256x64 SRAMs, with the core at 1.06 GHz from the PLL at full rate
+`pcc`, in ASAP7: about 55,800 placed cells and six fakeram_256x64 SRAMs, with the core at 1.06 GHz from the PLL at full rate
 and at 499.2 MHz from the ADC clock in listen mode, on one layout with three modes (func, listen, shift).
 
 <img src="doc/pcc_layout.png" width="420" alt="routed pcc layout">
