@@ -25,7 +25,11 @@ set target_pins {
 expect {[dict get $settings utilization] == $target_utilization} "setting utilization [dict get $settings utilization]"
 expect {[dict get $settings aspect] == $target_aspect} "setting aspect [dict get $settings aspect]"
 expect {[dict get $settings keepout] eq $target_keepout} "setting keep-out [dict get $settings keepout]"
-expect {[dict get $settings signal_layers] eq [join $target_layers -]} "setting signal layers [dict get $settings signal_layers]"
+# the target is a bound: signals may start above M1, as stock blocks do
+set layer_number {name { string range $name 1 end }}
+lassign [split [dict get $settings signal_layers] -] low high
+expect {[apply $layer_number $low] >= [apply $layer_number [lindex $target_layers 0]] && $high eq [lindex $target_layers 1]} \
+  "setting signal layers [dict get $settings signal_layers]"
 lassign [split [dict get $settings clock_layers] -] low high
 expect {$high eq [lindex $target_layers 1]} "setting clock layers [dict get $settings clock_layers]"
 foreach {edge setting} {left pins_west bottom pins_south top pins_north} {

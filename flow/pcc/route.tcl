@@ -37,7 +37,6 @@ check_placement -verbose
 report_design_area
 save_stage 8_route
 
-# extraction drops the router's patches, so it comes after the database is written
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min

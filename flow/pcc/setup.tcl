@@ -11,7 +11,7 @@ set settings [dict create \
   macro_halo 2.0 \
   west_gap 10.0 \
   tap_distance 25 \
-  signal_layers M1-M7 \
+  signal_layers M2-M7 \
   clock_layers M5-M7 \
   pin_layers {M4 M5} \
   pins_west {clk_adc rst_adc_n adc_valid adc_data*} \
@@ -22,7 +22,7 @@ set settings [dict create \
   place_density 0.60 \
   clock_skew 40 \
   hold_margin 10 \
-  route_adjustments {M1 0.5 M2 0.4 M3 0.15 M4 0.15 M5 0.1 M6 0.1 M7 0.1} \
+  route_adjustments {M2 0.4 M3 0.15 M4 0.15 M5 0.1 M6 0.1 M7 0.1} \
   fillers [concat {*}[lmap vt {R L SL} {
     lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $cell _ASAP7_75t_ $vt }
   }]]]
