@@ -2,7 +2,6 @@ include tools/tools.mk
 
 BLOCK := pcc
 BUILD := build/$(BLOCK)
-SPEF := $(wildcard build/signoff/$(BLOCK)/parasitics/*.spef)
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -42,7 +41,7 @@ $(eval $(call stamp,grt,$(BUILD)/5_place.odb $(FLOW) flow/pcc/grt.tcl $(SDC),$(B
 $(eval $(call stamp,cts,$(BUILD)/5_place.odb $(FLOW) flow/pcc/cts.tcl $(SDC),$(BUILD)/5_place.odb))
 $(eval $(call stamp,route,$(BUILD)/7_cts.odb $(FLOW) flow/pcc/route.tcl $(SDC),$(BUILD)/7_cts.odb))
 $(eval $(call stamp,final,$(BUILD)/8_route.odb $(FLOW) flow/pcc/final.tcl,$(BUILD)/8_route.odb))
-$(eval $(call stamp,eco,$(BUILD)/final.odb $(FLOW) flow/pcc/eco.tcl $(SDC) $(SPEF),$(BUILD)/final.odb))
+$(eval $(call stamp,eco,$(BUILD)/final.odb $(FLOW) flow/pcc/eco.tcl $(SDC),$(BUILD)/final.odb))
 $(eval $(call stamp,early,$(BUILD)/5_place.def $(SDC) signoff/$(BLOCK).toml,$(BUILD)/5_place.def))
 
 $(BUILD)/synth.v: $(BUILD)/synth.md5
