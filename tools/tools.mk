@@ -14,6 +14,10 @@ SYNTHESIZE = THREADS=$(THREADS) PCC_LANES=$(LANES) $(GATESYN) tools/synth.tcl
 # layout: laypnr runs one stage script of flow/ and exits
 LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
 
+# timing: sta runs one script of flow/ and exits
+STA ?= sta
+TIMER = $(STA) -no_init -threads $(THREADS) -exit
+
 # simulation and equivalence, for the targets that others add
 SIMULATE = $(POPPY) sim
 PROVE = $(EQCHECK) --config
