@@ -86,17 +86,30 @@ endef
 $(eval $(call stream,final))
 $(eval $(call stream,eco))
 
-# handoff views of the routed block: gds, abstract, timing models and parasitics per corner (one
-# corner a session), netlist, and the mode constraints as they stand
+# handoff views of the routed block, each read back by the tool that takes it: gds, netlists,
+# abstract, parasitics, timing models of func and listen at each corner (one mode and one corner
+# a session), and each mode's constraints resolved on the layout
 VIEWS := $(BUILD)/views
 views: $(BUILD)/eco.gds
-	mkdir -p $(VIEWS)/constraints
-	for corner in SS TT FF; do \
-	  PCC_CORNER=$$corner $(LAYOUT) flow/pcc/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(LOGS)
 	cp $(BUILD)/eco.gds $(VIEWS)/pcc.gds
 	cp $(BUILD)/eco.v $(VIEWS)/pcc.v
-	cp $(SDC) $(VIEWS)/constraints/
+	$(LAYOUT) flow/pcc/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
+	for mode in func listen; do for corner in SS TT FF; do \
+	  PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/views_model.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	for mode in func listen shift; do \
+	  PCC_MODE=$$mode $(LAYOUT) flow/pcc/views_sdc.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	$(LAYOUT) flow/pcc/views_check.tcl > $(LOGS)/views_check.log 2>&1 || { tail -20 $(LOGS)/views_check.log; exit 1; }
+	grep "^views:" $(LOGS)/views.log $(LOGS)/views_check.log
+	for mode in func listen shift; do for corner in SS TT FF; do \
+	  PCC_MODE=$$mode PCC_CORNER=$$corner $(TIMER) flow/pcc/views_check_timing.tcl > $(LOGS)/views_check_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_check_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^views:" $(LOGS)/views_check_$${mode}_$$corner.log; \
+	done; done
 
 # per-mode and per-corner timing of a stage, one session each (STAGE=8_route)
 STAGE ?= eco
