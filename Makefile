@@ -214,6 +214,19 @@ measures: $(BUILD)/eco.def
 	  grep "utilization" $(LOGS)/cells_$$(basename $$def .def).log; \
 	done
 
+# narrowest clk_core high and low phase at the selector output and over its sinks, in func and
+# listen at each corner on sign-off's parasitics; every pair runs, and a selector phase under
+# 470 ps fails the target
+.PHONY: phase
+phase: $(BUILD)/eco.def
+	status=0; \
+	for mode in func listen; do for corner in SS TT FF; do \
+	  log=$(LOGS)/phase_$${mode}_$$corner.log; \
+	  PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/check_phase.tcl > $$log 2>&1 || status=1; \
+	  grep "^$$mode $$corner: selector\|ERROR" $$log || tail -3 $$log; \
+	done; done; \
+	exit $$status
+
 # mode switches on the routed netlist under traffic: every clk_core phase at the selector's OR3 and a
 # decision after the last switch; four threads
 ROUTED := $(firstword $(wildcard $(BUILD)/eco.v) $(BUILD)/final.v)
