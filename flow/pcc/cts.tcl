@@ -86,6 +86,39 @@ dict for {inst old} $srams {
     [expr {$best_distance / double($dbu)}] [$best getName]]
 }
 
+# duty cycle of clk_core at full rate: the selector's or3 falls through three p-transistors in
+# series, so its output falls some 30 ps later than it rises, and a 943 ps clk_pll would leave a low
+# phase near 442 ps against the 470 ps that the core needs. An and3 on the or3's clk_pll input, whose
+# late edge is the rise, takes that back, and the selector cells are held at the sizes that balance.
+set duty_cell AND3x2_ASAP7_75t_R
+replace_cell u_clocks.u_gate_pll.u_cell ICGx2_ASAP7_75t_SL
+replace_cell u_clocks.u_core_or.u_cell OR3x1_ASAP7_75t_SL
+set or3 [$block findInst u_clocks.u_core_or.u_cell]
+set gated [[[$block findInst u_clocks.u_gate_pll.u_cell] findITerm GCLK] getNet]
+set input [lindex [lmap iterm [$or3 getITerms] { if {[$iterm getNet] ne $gated} continue; set iterm }] 0]
+if {$input eq ""} {
+  utl::error FLW 31 "cts: the selector's or3 has no input on the clk_pll gate"
+}
+set balance [odb::dbInst_create $block [[ord::get_db] findMaster $duty_cell] duty_balance]
+set high [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R] duty_balance_high]
+set balanced [odb::dbNet_create $block duty_balanced]
+$balanced setSigType CLOCK
+set high_net [odb::dbNet_create $block duty_balance_high]
+$input disconnect
+$input connect $balanced
+[$balance findITerm Y] connect $balanced
+[$balance findITerm A] connect $gated
+foreach pin {B C} { [$balance findITerm $pin] connect $high_net }
+[$high findITerm H] connect $high_net
+lassign [$or3 getLocation] x y
+foreach inst [list $balance $high] {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+global_connect
+set_dont_touch [get_cells {u_clocks.u_gate_pll.u_cell u_clocks.u_core_or.u_cell duty_balance}]
+puts "cts: $duty_cell ahead of the selector's [[$input getMTerm] getName] input"
+
 # upper levels of every tree: wide rule, and M5 and above by the clock layers
 set wide 0
 foreach net [$block getNets] {
