@@ -7,67 +7,67 @@ synth = "build/pcc/synth.v"
 def = "build/pcc/eco.def"
 gds = "build/pcc/eco.gds"
 
-# the chip grid's straps cross the block every 40 um and meet each M6 strap of both nets there
+# the chip grid holds the block's M7 straps, every 40 um, at each crossing with an M6 strap of their net
 [power]
 sources.VDD = [
-  ["M6", 20, 4.137], ["M6", 60, 4.137], ["M6", 100, 4.137], ["M6", 140, 4.137], ["M6", 180, 4.137],
-  ["M6", 20, 9.537], ["M6", 60, 9.537], ["M6", 100, 9.537], ["M6", 140, 9.537], ["M6", 180, 9.537],
-  ["M6", 20, 14.937], ["M6", 60, 14.937], ["M6", 100, 14.937], ["M6", 140, 14.937], ["M6", 180, 14.937],
-  ["M6", 20, 20.337], ["M6", 60, 20.337], ["M6", 100, 20.337], ["M6", 140, 20.337], ["M6", 180, 20.337],
-  ["M6", 20, 25.737], ["M6", 60, 25.737], ["M6", 100, 25.737], ["M6", 140, 25.737], ["M6", 180, 25.737],
-  ["M6", 20, 31.137], ["M6", 60, 31.137], ["M6", 100, 31.137], ["M6", 140, 31.137], ["M6", 180, 31.137],
-  ["M6", 20, 36.537], ["M6", 60, 36.537], ["M6", 100, 36.537], ["M6", 140, 36.537], ["M6", 180, 36.537],
-  ["M6", 20, 41.937], ["M6", 60, 41.937], ["M6", 100, 41.937], ["M6", 140, 41.937], ["M6", 180, 41.937],
-  ["M6", 20, 47.337], ["M6", 60, 47.337], ["M6", 100, 47.337], ["M6", 140, 47.337], ["M6", 180, 47.337],
-  ["M6", 20, 52.737], ["M6", 60, 52.737], ["M6", 100, 52.737], ["M6", 140, 52.737], ["M6", 180, 52.737],
-  ["M6", 20, 58.137], ["M6", 60, 58.137], ["M6", 100, 58.137], ["M6", 140, 58.137], ["M6", 180, 58.137],
-  ["M6", 20, 63.537], ["M6", 60, 63.537], ["M6", 100, 63.537], ["M6", 140, 63.537], ["M6", 180, 63.537],
-  ["M6", 20, 68.937], ["M6", 60, 68.937], ["M6", 100, 68.937], ["M6", 140, 68.937], ["M6", 180, 68.937],
-  ["M6", 20, 74.337], ["M6", 60, 74.337], ["M6", 100, 74.337], ["M6", 140, 74.337], ["M6", 180, 74.337],
-  ["M6", 20, 79.737], ["M6", 60, 79.737], ["M6", 100, 79.737], ["M6", 140, 79.737], ["M6", 180, 79.737],
-  ["M6", 20, 85.137], ["M6", 60, 85.137], ["M6", 100, 85.137], ["M6", 140, 85.137], ["M6", 180, 85.137],
-  ["M6", 20, 90.537], ["M6", 60, 90.537], ["M6", 100, 90.537], ["M6", 140, 90.537], ["M6", 180, 90.537],
-  ["M6", 20, 95.937], ["M6", 60, 95.937], ["M6", 100, 95.937], ["M6", 140, 95.937], ["M6", 180, 95.937],
-  ["M6", 20, 101.337], ["M6", 60, 101.337], ["M6", 100, 101.337], ["M6", 140, 101.337], ["M6", 180, 101.337],
-  ["M6", 20, 106.737], ["M6", 60, 106.737], ["M6", 100, 106.737], ["M6", 140, 106.737], ["M6", 180, 106.737],
-  ["M6", 20, 112.137], ["M6", 60, 112.137], ["M6", 100, 112.137], ["M6", 140, 112.137], ["M6", 180, 112.137],
-  ["M6", 20, 117.537], ["M6", 60, 117.537], ["M6", 100, 117.537], ["M6", 140, 117.537], ["M6", 180, 117.537],
-  ["M6", 20, 122.937], ["M6", 60, 122.937], ["M6", 100, 122.937], ["M6", 140, 122.937], ["M6", 180, 122.937],
-  ["M6", 20, 128.337], ["M6", 60, 128.337], ["M6", 100, 128.337], ["M6", 140, 128.337], ["M6", 180, 128.337],
-  ["M6", 20, 133.737], ["M6", 60, 133.737], ["M6", 100, 133.737], ["M6", 140, 133.737], ["M6", 180, 133.737],
-  ["M6", 20, 139.137], ["M6", 60, 139.137], ["M6", 100, 139.137], ["M6", 140, 139.137], ["M6", 180, 139.137],
-  ["M6", 20, 144.537], ["M6", 60, 144.537], ["M6", 100, 144.537], ["M6", 140, 144.537], ["M6", 180, 144.537],
-  ["M6", 20, 149.937], ["M6", 60, 149.937], ["M6", 100, 149.937], ["M6", 140, 149.937], ["M6", 180, 149.937],
+  ["M7", 20.24, 4.137], ["M7", 60.24, 4.137], ["M7", 100.24, 4.137], ["M7", 140.24, 4.137], ["M7", 180.24, 4.137],
+  ["M7", 20.24, 9.537], ["M7", 60.24, 9.537], ["M7", 100.24, 9.537], ["M7", 140.24, 9.537], ["M7", 180.24, 9.537],
+  ["M7", 20.24, 14.937], ["M7", 60.24, 14.937], ["M7", 100.24, 14.937], ["M7", 140.24, 14.937], ["M7", 180.24, 14.937],
+  ["M7", 20.24, 20.337], ["M7", 60.24, 20.337], ["M7", 100.24, 20.337], ["M7", 140.24, 20.337], ["M7", 180.24, 20.337],
+  ["M7", 20.24, 25.737], ["M7", 60.24, 25.737], ["M7", 100.24, 25.737], ["M7", 140.24, 25.737], ["M7", 180.24, 25.737],
+  ["M7", 20.24, 31.137], ["M7", 60.24, 31.137], ["M7", 100.24, 31.137], ["M7", 140.24, 31.137], ["M7", 180.24, 31.137],
+  ["M7", 20.24, 36.537], ["M7", 60.24, 36.537], ["M7", 100.24, 36.537], ["M7", 140.24, 36.537], ["M7", 180.24, 36.537],
+  ["M7", 20.24, 41.937], ["M7", 60.24, 41.937], ["M7", 100.24, 41.937], ["M7", 140.24, 41.937], ["M7", 180.24, 41.937],
+  ["M7", 20.24, 47.337], ["M7", 60.24, 47.337], ["M7", 100.24, 47.337], ["M7", 140.24, 47.337], ["M7", 180.24, 47.337],
+  ["M7", 20.24, 52.737], ["M7", 60.24, 52.737], ["M7", 100.24, 52.737], ["M7", 140.24, 52.737], ["M7", 180.24, 52.737],
+  ["M7", 20.24, 58.137], ["M7", 60.24, 58.137], ["M7", 100.24, 58.137], ["M7", 140.24, 58.137], ["M7", 180.24, 58.137],
+  ["M7", 20.24, 63.537], ["M7", 60.24, 63.537], ["M7", 100.24, 63.537], ["M7", 140.24, 63.537], ["M7", 180.24, 63.537],
+  ["M7", 20.24, 68.937], ["M7", 60.24, 68.937], ["M7", 100.24, 68.937], ["M7", 140.24, 68.937], ["M7", 180.24, 68.937],
+  ["M7", 20.24, 74.337], ["M7", 60.24, 74.337], ["M7", 100.24, 74.337], ["M7", 140.24, 74.337], ["M7", 180.24, 74.337],
+  ["M7", 20.24, 79.737], ["M7", 60.24, 79.737], ["M7", 100.24, 79.737], ["M7", 140.24, 79.737], ["M7", 180.24, 79.737],
+  ["M7", 20.24, 85.137], ["M7", 60.24, 85.137], ["M7", 100.24, 85.137], ["M7", 140.24, 85.137], ["M7", 180.24, 85.137],
+  ["M7", 20.24, 90.537], ["M7", 60.24, 90.537], ["M7", 100.24, 90.537], ["M7", 140.24, 90.537], ["M7", 180.24, 90.537],
+  ["M7", 20.24, 95.937], ["M7", 60.24, 95.937], ["M7", 100.24, 95.937], ["M7", 140.24, 95.937], ["M7", 180.24, 95.937],
+  ["M7", 20.24, 101.337], ["M7", 60.24, 101.337], ["M7", 100.24, 101.337], ["M7", 140.24, 101.337], ["M7", 180.24, 101.337],
+  ["M7", 20.24, 106.737], ["M7", 60.24, 106.737], ["M7", 100.24, 106.737], ["M7", 140.24, 106.737], ["M7", 180.24, 106.737],
+  ["M7", 20.24, 112.137], ["M7", 60.24, 112.137], ["M7", 100.24, 112.137], ["M7", 140.24, 112.137], ["M7", 180.24, 112.137],
+  ["M7", 20.24, 117.537], ["M7", 60.24, 117.537], ["M7", 100.24, 117.537], ["M7", 140.24, 117.537], ["M7", 180.24, 117.537],
+  ["M7", 20.24, 122.937], ["M7", 60.24, 122.937], ["M7", 100.24, 122.937], ["M7", 140.24, 122.937], ["M7", 180.24, 122.937],
+  ["M7", 20.24, 128.337], ["M7", 60.24, 128.337], ["M7", 100.24, 128.337], ["M7", 140.24, 128.337], ["M7", 180.24, 128.337],
+  ["M7", 20.24, 133.737], ["M7", 60.24, 133.737], ["M7", 100.24, 133.737], ["M7", 140.24, 133.737], ["M7", 180.24, 133.737],
+  ["M7", 20.24, 139.137], ["M7", 60.24, 139.137], ["M7", 100.24, 139.137], ["M7", 140.24, 139.137], ["M7", 180.24, 139.137],
+  ["M7", 20.24, 144.537], ["M7", 60.24, 144.537], ["M7", 100.24, 144.537], ["M7", 140.24, 144.537], ["M7", 180.24, 144.537],
+  ["M7", 20.24, 149.937], ["M7", 60.24, 149.937], ["M7", 100.24, 149.937], ["M7", 140.24, 149.937], ["M7", 180.24, 149.937],
 ]
 sources.VSS = [
-  ["M6", 20, 3.753], ["M6", 60, 3.753], ["M6", 100, 3.753], ["M6", 140, 3.753], ["M6", 180, 3.753],
-  ["M6", 20, 9.153], ["M6", 60, 9.153], ["M6", 100, 9.153], ["M6", 140, 9.153], ["M6", 180, 9.153],
-  ["M6", 20, 14.553], ["M6", 60, 14.553], ["M6", 100, 14.553], ["M6", 140, 14.553], ["M6", 180, 14.553],
-  ["M6", 20, 19.953], ["M6", 60, 19.953], ["M6", 100, 19.953], ["M6", 140, 19.953], ["M6", 180, 19.953],
-  ["M6", 20, 25.353], ["M6", 60, 25.353], ["M6", 100, 25.353], ["M6", 140, 25.353], ["M6", 180, 25.353],
-  ["M6", 20, 30.753], ["M6", 60, 30.753], ["M6", 100, 30.753], ["M6", 140, 30.753], ["M6", 180, 30.753],
-  ["M6", 20, 36.153], ["M6", 60, 36.153], ["M6", 100, 36.153], ["M6", 140, 36.153], ["M6", 180, 36.153],
-  ["M6", 20, 41.553], ["M6", 60, 41.553], ["M6", 100, 41.553], ["M6", 140, 41.553], ["M6", 180, 41.553],
-  ["M6", 20, 46.953], ["M6", 60, 46.953], ["M6", 100, 46.953], ["M6", 140, 46.953], ["M6", 180, 46.953],
-  ["M6", 20, 52.353], ["M6", 60, 52.353], ["M6", 100, 52.353], ["M6", 140, 52.353], ["M6", 180, 52.353],
-  ["M6", 20, 57.753], ["M6", 60, 57.753], ["M6", 100, 57.753], ["M6", 140, 57.753], ["M6", 180, 57.753],
-  ["M6", 20, 63.153], ["M6", 60, 63.153], ["M6", 100, 63.153], ["M6", 140, 63.153], ["M6", 180, 63.153],
-  ["M6", 20, 68.553], ["M6", 60, 68.553], ["M6", 100, 68.553], ["M6", 140, 68.553], ["M6", 180, 68.553],
-  ["M6", 20, 73.953], ["M6", 60, 73.953], ["M6", 100, 73.953], ["M6", 140, 73.953], ["M6", 180, 73.953],
-  ["M6", 20, 79.353], ["M6", 60, 79.353], ["M6", 100, 79.353], ["M6", 140, 79.353], ["M6", 180, 79.353],
-  ["M6", 20, 84.753], ["M6", 60, 84.753], ["M6", 100, 84.753], ["M6", 140, 84.753], ["M6", 180, 84.753],
-  ["M6", 20, 90.153], ["M6", 60, 90.153], ["M6", 100, 90.153], ["M6", 140, 90.153], ["M6", 180, 90.153],
-  ["M6", 20, 95.553], ["M6", 60, 95.553], ["M6", 100, 95.553], ["M6", 140, 95.553], ["M6", 180, 95.553],
-  ["M6", 20, 100.953], ["M6", 60, 100.953], ["M6", 100, 100.953], ["M6", 140, 100.953], ["M6", 180, 100.953],
-  ["M6", 20, 106.353], ["M6", 60, 106.353], ["M6", 100, 106.353], ["M6", 140, 106.353], ["M6", 180, 106.353],
-  ["M6", 20, 111.753], ["M6", 60, 111.753], ["M6", 100, 111.753], ["M6", 140, 111.753], ["M6", 180, 111.753],
-  ["M6", 20, 117.153], ["M6", 60, 117.153], ["M6", 100, 117.153], ["M6", 140, 117.153], ["M6", 180, 117.153],
-  ["M6", 20, 122.553], ["M6", 60, 122.553], ["M6", 100, 122.553], ["M6", 140, 122.553], ["M6", 180, 122.553],
-  ["M6", 20, 127.953], ["M6", 60, 127.953], ["M6", 100, 127.953], ["M6", 140, 127.953], ["M6", 180, 127.953],
-  ["M6", 20, 133.353], ["M6", 60, 133.353], ["M6", 100, 133.353], ["M6", 140, 133.353], ["M6", 180, 133.353],
-  ["M6", 20, 138.753], ["M6", 60, 138.753], ["M6", 100, 138.753], ["M6", 140, 138.753], ["M6", 180, 138.753],
-  ["M6", 20, 144.153], ["M6", 60, 144.153], ["M6", 100, 144.153], ["M6", 140, 144.153], ["M6", 180, 144.153],
-  ["M6", 20, 149.553], ["M6", 60, 149.553], ["M6", 100, 149.553], ["M6", 140, 149.553], ["M6", 180, 149.553],
+  ["M7", 19.856, 3.753], ["M7", 59.856, 3.753], ["M7", 99.856, 3.753], ["M7", 139.856, 3.753], ["M7", 179.856, 3.753],
+  ["M7", 19.856, 9.153], ["M7", 59.856, 9.153], ["M7", 99.856, 9.153], ["M7", 139.856, 9.153], ["M7", 179.856, 9.153],
+  ["M7", 19.856, 14.553], ["M7", 59.856, 14.553], ["M7", 99.856, 14.553], ["M7", 139.856, 14.553], ["M7", 179.856, 14.553],
+  ["M7", 19.856, 19.953], ["M7", 59.856, 19.953], ["M7", 99.856, 19.953], ["M7", 139.856, 19.953], ["M7", 179.856, 19.953],
+  ["M7", 19.856, 25.353], ["M7", 59.856, 25.353], ["M7", 99.856, 25.353], ["M7", 139.856, 25.353], ["M7", 179.856, 25.353],
+  ["M7", 19.856, 30.753], ["M7", 59.856, 30.753], ["M7", 99.856, 30.753], ["M7", 139.856, 30.753], ["M7", 179.856, 30.753],
+  ["M7", 19.856, 36.153], ["M7", 59.856, 36.153], ["M7", 99.856, 36.153], ["M7", 139.856, 36.153], ["M7", 179.856, 36.153],
+  ["M7", 19.856, 41.553], ["M7", 59.856, 41.553], ["M7", 99.856, 41.553], ["M7", 139.856, 41.553], ["M7", 179.856, 41.553],
+  ["M7", 19.856, 46.953], ["M7", 59.856, 46.953], ["M7", 99.856, 46.953], ["M7", 139.856, 46.953], ["M7", 179.856, 46.953],
+  ["M7", 19.856, 52.353], ["M7", 59.856, 52.353], ["M7", 99.856, 52.353], ["M7", 139.856, 52.353], ["M7", 179.856, 52.353],
+  ["M7", 19.856, 57.753], ["M7", 59.856, 57.753], ["M7", 99.856, 57.753], ["M7", 139.856, 57.753], ["M7", 179.856, 57.753],
+  ["M7", 19.856, 63.153], ["M7", 59.856, 63.153], ["M7", 99.856, 63.153], ["M7", 139.856, 63.153], ["M7", 179.856, 63.153],
+  ["M7", 19.856, 68.553], ["M7", 59.856, 68.553], ["M7", 99.856, 68.553], ["M7", 139.856, 68.553], ["M7", 179.856, 68.553],
+  ["M7", 19.856, 73.953], ["M7", 59.856, 73.953], ["M7", 99.856, 73.953], ["M7", 139.856, 73.953], ["M7", 179.856, 73.953],
+  ["M7", 19.856, 79.353], ["M7", 59.856, 79.353], ["M7", 99.856, 79.353], ["M7", 139.856, 79.353], ["M7", 179.856, 79.353],
+  ["M7", 19.856, 84.753], ["M7", 59.856, 84.753], ["M7", 99.856, 84.753], ["M7", 139.856, 84.753], ["M7", 179.856, 84.753],
+  ["M7", 19.856, 90.153], ["M7", 59.856, 90.153], ["M7", 99.856, 90.153], ["M7", 139.856, 90.153], ["M7", 179.856, 90.153],
+  ["M7", 19.856, 95.553], ["M7", 59.856, 95.553], ["M7", 99.856, 95.553], ["M7", 139.856, 95.553], ["M7", 179.856, 95.553],
+  ["M7", 19.856, 100.953], ["M7", 59.856, 100.953], ["M7", 99.856, 100.953], ["M7", 139.856, 100.953], ["M7", 179.856, 100.953],
+  ["M7", 19.856, 106.353], ["M7", 59.856, 106.353], ["M7", 99.856, 106.353], ["M7", 139.856, 106.353], ["M7", 179.856, 106.353],
+  ["M7", 19.856, 111.753], ["M7", 59.856, 111.753], ["M7", 99.856, 111.753], ["M7", 139.856, 111.753], ["M7", 179.856, 111.753],
+  ["M7", 19.856, 117.153], ["M7", 59.856, 117.153], ["M7", 99.856, 117.153], ["M7", 139.856, 117.153], ["M7", 179.856, 117.153],
+  ["M7", 19.856, 122.553], ["M7", 59.856, 122.553], ["M7", 99.856, 122.553], ["M7", 139.856, 122.553], ["M7", 179.856, 122.553],
+  ["M7", 19.856, 127.953], ["M7", 59.856, 127.953], ["M7", 99.856, 127.953], ["M7", 139.856, 127.953], ["M7", 179.856, 127.953],
+  ["M7", 19.856, 133.353], ["M7", 59.856, 133.353], ["M7", 99.856, 133.353], ["M7", 139.856, 133.353], ["M7", 179.856, 133.353],
+  ["M7", 19.856, 138.753], ["M7", 59.856, 138.753], ["M7", 99.856, 138.753], ["M7", 139.856, 138.753], ["M7", 179.856, 138.753],
+  ["M7", 19.856, 144.153], ["M7", 59.856, 144.153], ["M7", 99.856, 144.153], ["M7", 139.856, 144.153], ["M7", 179.856, 144.153],
+  ["M7", 19.856, 149.553], ["M7", 59.856, 149.553], ["M7", 99.856, 149.553], ["M7", 139.856, 149.553], ["M7", 179.856, 149.553],
 ]
 
 [[mode]]

@@ -113,20 +113,26 @@ set halo [dict get $settings macro_halo]
 tapcell -distance [dict get $settings tap_distance] -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
 
-# power grid: rails on M1 and M2, straps on M5 and M6, and straps over the srams' M4 supply pins
+# power grid: rails on M1 and M2, straps on M5 and M6, and straps over the srams' M4 supply pins;
+# the chip grid meets the block on M7 straps every 40 um, which are the block's supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+set feed_pitch 40.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $feed_pitch \
+  -offset [expr {$feed_pitch / 2 - $core_lx - 0.144}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# the default cut arrays between M6 and M7 stand closer than the V6 spacing rule allows
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name sram -macro -cells [dict get $settings macro_master] -halo 0.5 -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
