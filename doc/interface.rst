@@ -279,7 +279,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own clock domain, two edges after the
-reset input rises. What a reset of one domain alone does:
+reset input rises. ``rst_core_n`` must stay low for at least two clk_reg cycles, because a shorter pulse can raise a
+false sweep event. What a reset of one domain alone does:
 
 .. list-table::
    :header-rows: 1
@@ -294,9 +295,9 @@ reset input rises. What a reset of one domain alone does:
    * - ``rst_core_n``
      - Fold, sweep, CFAR and the core configuration take their reset values. The FIFO is emptied. The clock selector
        returns to clk_adc, which keeps running through the reset.
-     - Ingress drops ADC words during the reset. The register side keeps its contents and sends the whole configuration
-       again once the core is out of reset, which switches the core back to full rate if CTRL.MODE asks for it. No
-       decision or sweep event is raised by the reset.
+     - Ingress drops ADC words during the reset. The register side keeps its contents, holds the core reset until the
+       second clk_reg edge after ``rst_core_n`` rises, and then sends the whole configuration again, which switches the
+       core back to full rate if CTRL.MODE asks for it. No decision or sweep event is raised by the reset.
    * - ``rst_reg_n``
      - Every register takes its reset value; ``reg_ack`` stays low and ``wake`` low.
      - The core receives the reset configuration once the register side is out of reset, so it returns to listen mode

@@ -460,8 +460,9 @@ The flow's own SDC leaves ``scan_en`` free, and the flow repairs hold in the shi
 between the register root (about 120 ps of insertion) and the clk_core tree are repaired where shift needs it. The
 ingress root is balanced with the clk_core tree, because clk_adc reaches both. In func and listen the scan ports' paths
 to and from the chain ends are bounded by one scan_clk period with ``set_max_delay -ignore_clock_latency`` and keep their
-hold checks, because the flops' scan-input checks in Liberty do not depend on ``scan_en``. In listen mode the FIFO
-paths from clk_adc to clk_core are timed as synchronous 2.0 ns paths.
+hold checks, because the flops' scan-input checks in Liberty do not depend on ``scan_en``. In listen mode the clk_adc
+gate passes clk_adc without inversion, so every rising edge of clk_core is a rising edge of clk_adc, at the same time in
+the RTL. The FIFO paths from clk_adc to clk_core are therefore timed as synchronous 2.0 ns paths.
 
 The insertion budget of clk_core, from either source port to any sink, is 350 ps: selector 50, trunk 90, tree 180 and
 30 of margin, with 80 ps of skew. The trunk and the tree are built as one tree from the selector's output, so only the
