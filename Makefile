@@ -238,6 +238,7 @@ mode-switch: $(ROUTED) $(DFT)/cells.v
 # sign-off and the project's own scripts; each runs, and the target fails if any failed
 signoff: eco views
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(THREADS) || status=1; \
-	for target in measures check-floorplan scan-flush xcheck mode-switch; do $(MAKE) $$target || status=1; done; \
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) --record || status=1; \
+	for target in measures phase check-floorplan xcheck mode-switch; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) scan-flush NETLIST=$(BUILD)/eco.v || status=1; \
 	exit $$status
