@@ -1,9 +1,326 @@
+.. |run| replace:: the release run
+
 Aalenian-PCC integration notes
 ==============================
 
-``pcc`` is a hard block for the listen-mode receiver of the UWB combo chip. It is delivered as GDS, an abstract LEF,
-Liberty timing views at SS, TT and FF, the routed netlist, SPEF for each corner and one SDC for each mode, all built by
-``make views`` into build/pcc/views/. The ports and registers are specified in doc/interface.rst.
+``pcc`` finds the unknown preamble code and PRF of an IEEE 802.15.4 HRP UWB signal for the listen-mode receiver of
+the UWB combo chip. It is one flat hard block in ASAP7 with six fakeram_256x64 SRAMs, and one layout serves its three
+modes. In func the core runs at 1.06 GHz from ``clk_pll``, in listen at 499.2 MHz from ``clk_adc``, and in shift
+from ``scan_clk``.
+The ports and registers are specified in the interface specification (Aalenian-PCC interface, sections Ports and
+Registers), and the function in the specification (Aalenian-PCC specification).
+
+Delivered views
+---------------
+
+``make views`` builds every view from the ECO database into build/pcc/views/. The ECO database is the layout that the
+sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 10 44
+
+   * - View
+     - File
+     - Mode
+     - Corner
+     - How made
+   * - Layout
+     - ``pcc.gds``
+     - all
+     - all
+     - GDS streamed from the ECO database by KLayout, filled as signed off with filler and decap cells
+   * - Netlist
+     - ``pcc.v``
+     - all
+     - all
+     - Routed netlist written by the layout tool, without taps, fillers and decaps
+   * - Netlist for LVS
+     - ``pcc_lvs.v``
+     - all
+     - all
+     - Written by the layout tool with the supply connections and every physical cell kept, for chip-level LVS
+   * - Abstract
+     - ``pcc.lef``
+     - all
+     - all
+     - LEF written by the layout tool's abstract writer
+   * - Timing models
+     - ``pcc_func_SS.lib``, ``pcc_func_TT.lib``, ``pcc_func_FF.lib``, ``pcc_listen_SS.lib``, ``pcc_listen_TT.lib``,
+       ``pcc_listen_FF.lib``
+     - func, listen
+     - SS, TT, FF
+     - Liberty by the layout tool's timing-model writer from the layout's own extraction, one mode and corner a
+       session, with the ports' driving cell left out
+   * - Parasitics
+     - ``pcc_SS.spef``, ``pcc_TT.spef``, ``pcc_FF.spef``
+     - all
+     - SS, TT, FF
+     - SPEF by the layout tool's extractor with the kit's one set of RC rules
+   * - Constraints
+     - ``pcc_func.sdc``, ``pcc_listen.sdc``, ``pcc_shift.sdc``
+     - one each
+     - all
+     - SDC written by the layout tool after it read the project's constraints, with every value resolved
+
+The abstract holds the outline, the signal pins, the M7 supply straps as the VDD and VSS pins, and obstructions over
+the whole outline on every metal the block uses, M1 to M7. The PLL keep-out is covered by these obstructions like the
+rest of the outline.
+
+After writing the views, ``make views`` reads every view but the GDS back and fails on any fault. The GDS is a copy of
+the layout that the sign-off checks. The layout tool compares the abstract with the layout and reads the abstract and
+both netlists as an integrator would (flow/pcc/views_check.tcl). The timer reads the routed netlist with the
+parasitics of each corner, the constraints of each mode and each timing model (flow/pcc/views_check_timing.tcl).
+
+The kit's RC rules hold a single model, so the extractor uses the same rules at every corner and the three SPEF files
+hold the same wire parasitics. The corners of the timing models differ in their cells only.
+
+The timing models refer every arc to the block's clock ports, so the block's clock insertion delay is part of each
+arc. The ports' driving cell was left out of the models because it would be counted into every arc. The chip's own
+drivers and loads therefore apply to the models.
+
+The timing-model writer leaves out every exception given with ``-through`` or ``-to``, and warns that the model may be
+too tight. In the project's constraints these are the exceptions between clocks. They are the crossing bounds of one
+clk_pll period, and in listen of one clk_adc period between clk_reg and clk_core, the 10 ns bounds of the scan ports'
+paths in func and listen, and the hold false paths between asynchronous clocks. The models time those paths only as
+far as they can be expressed without these exceptions. The reset bounds are given with ``-from`` alone and are not
+among them.
+
+The constraints stand alone. They source no other file, and each port delay names the register clock pin that it
+refers to, chosen nearest the mean clock arrival at all three corners. They keep the BUFx2_ASAP7_75t_R driver on
+every input and the 10 fF load on every output that the sign-off used. Shift has no timing model and is timed from
+the netlist, the parasitics and the shift constraints.
+
+The SRAM has a typical timing view only. The views and the sign-off use it at every corner, with 10% of derate on its
+cell delays against 5% on the other cells. Any figure at SS or FF that includes an SRAM path or SRAM clock pin is
+therefore an estimate, and this document marks such figures.
+
+The six SRAMs are empty cells in the GDS, because the kit has no layout for fakeram_256x64. The chip's GDS merge must
+supply their layout.
+
+Pins
+----
+
+The block's outline in |run| is 202.722 x 157.200 um with its origin at the southwest corner. The signal pins are
+rectangles 0.024 um wide that reach 0.084 um into the block from its edge. The ADC interface is on the west edge on
+M4, ``clk_pll`` on the south edge on M5, and every other signal pin on the north edge on M5. No pin is on the east
+edge.
+
+The signal pin tables are generated by flow/pcc/pin_table.tcl from the PINS section of build/pcc/eco.def, the DEF of
+the ECO database, of |run|, with ``tclsh flow/pcc/pin_table.tcl build/pcc/eco.def``. The DEF has 1,000 database units
+a micron. A position is a pin centre along its edge, in um from the origin. A bus gets one row for each group of bits
+that lie together, with its first and last position. The bits of a bus are not in bit order along the edge, and the
+abstract gives each bit's place.
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Layer
+     - Pin centres, y (um)
+   * - ``adc_data[19:0]``
+     - in
+     - M4
+     - 96.492 to 102.348
+   * - ``adc_valid``
+     - in
+     - M4
+     - 101.868
+   * - ``rst_adc_n``
+     - in
+     - M4
+     - 103.212
+   * - ``clk_adc``
+     - in
+     - M4
+     - 148.524
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Layer
+     - Pin centres, x (um)
+   * - ``scan_in[7:0]``
+     - in
+     - M5
+     - 0.780 to 1.452
+   * - ``scan_en``
+     - in
+     - M5
+     - 1.548
+   * - ``reg_wdata[31:28]``
+     - in
+     - M5
+     - 1.644 to 1.932
+   * - ``reg_addr[1:0]``
+     - in
+     - M5
+     - 2.028 to 2.124
+   * - ``rst_core_n``
+     - in
+     - M5
+     - 42.828
+   * - ``scan_mode``
+     - in
+     - M5
+     - 47.052
+   * - ``scan_clk``
+     - in
+     - M5
+     - 47.148
+   * - ``clk_reg``
+     - in
+     - M5
+     - 47.244
+   * - ``rst_reg_n``
+     - in
+     - M5
+     - 50.796
+   * - ``scan_out[7:0]``
+     - out
+     - M5
+     - 52.524 to 53.676
+   * - ``wake``
+     - out
+     - M5
+     - 67.308
+   * - ``reg_wdata[27:0]``
+     - in
+     - M5
+     - 68.652 to 85.932
+   * - ``reg_req``
+     - in
+     - M5
+     - 68.748
+   * - ``reg_we``
+     - in
+     - M5
+     - 69.036
+   * - ``reg_ack``
+     - out
+     - M5
+     - 69.132
+   * - ``reg_addr[7:2]``
+     - in
+     - M5
+     - 72.204 to 72.684
+   * - ``reg_rdata[31:0]``
+     - out
+     - M5
+     - 74.124 to 88.524
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Layer
+     - Pin centres, x (um)
+   * - ``clk_pll``
+     - in
+     - M5
+     - 169.740
+
+The address bits 1:0 and the data bits 31:28, which the block ignores, sit at the west end of the north edge. So do
+``scan_in`` and ``scan_en``, which had no load when the pins were placed because the chains are stitched later.
+
+The supply pins are the block's vertical M7 straps, five of each net at a pitch of 40 um. Each is 0.288 um wide and
+spans the core from its south to its north edge, so the straps stop short of the outline's south and north edges.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Strap centres, x (um)
+   * - VDD
+     - M7
+     - 0.288
+     - 20.24, 60.24, 100.24, 140.24, 180.24
+   * - VSS
+     - M7
+     - 0.288
+     - 19.856, 59.856, 99.856, 139.856, 179.856
+
+The strap centres are those of |run|.
+
+Port timing
+-----------
+
+Every port delay counts from the mean clock arrival at the block's registers, not from the clock port. The chip's
+clock at each port must therefore be balanced to the block's insertion delay, which the timing models include. An
+input delay is the time the chip may take from the clock edge to the data at the port. An output delay is the time
+the chip needs from the port to its capturing register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``adc_data``, ``adc_valid``
+     - func, listen
+     - clk_adc
+     - 1,000 ps and 0
+     -
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - func, listen
+     - clk_reg
+     - 4.0 ns and 0
+     -
+   * - ``reg_ack``, ``reg_rdata``, ``wake``
+     - func, listen
+     - clk_reg
+     -
+     - 4.0 ns and 0
+   * - ``adc_data``, ``adc_valid``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - shift
+     - scan_clk
+     - 4.0 ns and 0
+     -
+   * - ``reg_ack``, ``reg_rdata``, ``wake``
+     - shift
+     - scan_clk
+     -
+     - 4.0 ns and 0
+   * - ``scan_en``, ``scan_mode``
+     - shift
+     - scan_clk
+     - 4.0 ns and 0
+     -
+   * - ``scan_in``
+     - all
+     - scan_clk
+     - 4.0 ns and 0
+     -
+   * - ``scan_out``
+     - all
+     - scan_clk
+     -
+     - 4.0 ns and 0
+   * - ``scan_en``, ``scan_mode``
+     - func, listen
+     - none
+     - held at 0
+     -
+   * - ``rst_adc_n``, ``rst_core_n``, ``rst_reg_n``
+     - all
+     - none
+     - at most 943 ps to the synchronizers and selector registers, no hold check
+     -
+
+In func and listen, the paths between the scan ports and the ends of the chains run on the functional clocks. They
+are bounded by one scan_clk period of 10 ns without clock latency and keep their hold checks, because the scan-input
+checks of the flops do not depend on ``scan_en``. The resets are asynchronous, so they are timed by that maximum
+delay alone.
+
+The constraints assume a BUFx2_ASAP7_75t_R driver on every input and a load of 10 fF on every output.
 
 Clocks
 ------
@@ -14,63 +331,233 @@ Clocks
    * - Port
      - Source at the chip
      - Frequency
+     - Period
+     - Setup uncertainty
      - Requirement
-   * - ``clk_adc``
-     - ADC interface
-     - 499.2 MHz
-     - always running while the receiver is powered
    * - ``clk_pll``
      - digital PLL
      - 1.06 GHz
-     - low whenever stopped, from power-up on; running for any mode switch and while CTRL.MODE is 1
+     - 943 ps
+     - 28 ps
+     - Low whenever stopped, from power-up on. Running for every mode switch and while STATUS.FULL_RATE is 1.
+   * - ``clk_adc``
+     - ADC interface
+     - 499.2 MHz
+     - 2,003 ps
+     - 60 ps
+     - Always running while the receiver is powered.
    * - ``clk_reg``
      - always-on domain
      - 100 MHz
-     - always running
+     - 10 ns
+     - 300 ps
+     - Always running.
    * - ``scan_clk``
      - tester
-     - 100 MHz
-     - low whenever stopped, and low before and after ``scan_mode`` falls
+     - 100 MHz at most
+     - 10 ns
+     - 300 ps
+     - Low whenever stopped, and low before ``scan_mode`` falls until it has fallen.
+
+Hold uncertainty is 8 ps on every clock. clk_pll, clk_adc and clk_reg are asynchronous to each other. The chip supplies
+each clock at its port only, and the block has its own clock selector and trees.
 
 A clock gate in the core clock selector keeps its last enable while its clock is high. A clk_pll or scan_clk that
 rests high can therefore hold the core clock high and stop the core, so the resting levels above are requirements,
-not conventions. clk_pll and clk_adc are asynchronous to each other and to clk_reg. The block has its own clock
-selector and trees; the chip supplies each clock at its port only.
+not conventions. clk_adc must run for rst_adc_n and rst_core_n to be released, because the core clock runs from it
+during and after a core reset.
 
-Mode changes are made by software through CTRL.MODE (doc/interface.rst). The chip must not stop clk_pll while
-STATUS.FULL_RATE is 1, and should turn the PLL on before writing MODE = 1 and off only after STATUS.FULL_RATE reads 0.
+The constraints define every clock with a 50% duty cycle at its port and give no separate allowance for duty-cycle
+error. The core clock's phases follow those of its sources, so a short phase of clk_pll or clk_adc reaches the core.
+
+The selector's OR3 falls more slowly than it rises, which shortens the low phase of clk_core. To balance it, the clock
+tree script (flow/pcc/cts.tcl) puts an AND3 cell on the OR3's clk_pll input, whose slow edge is the rise, to keep both
+phases at full rate above 470 ps.
+
+The narrowest clk_core phase is computed by flow/pcc/check_phase.tcl (``make phase``, part of ``make signoff``). It
+takes the routed layout's static rise and fall arrivals on the sign-off parasitics, in func and listen at SS, TT and
+FF, and assumes a 50% duty cycle at the source port. The phase is computed at the selector output
+(``u_clocks.u_core_or.u_cell/Y``) and, as information, at the clock pins of the registers and SRAMs. A selector phase
+under 470 ps fails the check. Any duty-cycle error of clk_pll or clk_adc at its port comes off these phases. The
+measured phases are given in the README's targets table.
+
+The clk_pll pin is on the south edge at x = 169.740 um in |run|, about 10 um west of the PLL keep-out.
+
+The block builds its clock trees from each clock port. The clk_core insertion delay from either source port, clk_pll
+or clk_adc, to any sink may be at most 350 ps, and the skew at most 80 ps. The measured figures are given in the
+README's targets table. The skew counts the six SRAM clock pins, so at SS and FF it is an estimate.
 
 Resets
 ------
 
-The three resets are asynchronous, active low, and may be asserted and released independently in any order. Each is
-synchronized inside the block. The block needs no reset sequence; ``rst_core_n`` alone is enough to restart the
-classifier, and the register side then sends its configuration again.
+``rst_adc_n``, ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each is asserted at once and released
+through a synchronizer in its own domain, two edges of that domain's clock after the input rises. rst_adc_n is
+released on clk_adc, rst_core_n on the core clock, which runs from clk_adc during a core reset, and rst_reg_n on
+clk_reg. The resets may be asserted and released in any order, and the block needs no sequence among them. clk_pll
+need not run for any reset.
 
-Port timing
+``rst_core_n`` must stay low for at least two clk_reg cycles, because a shorter pulse can raise a false sweep event.
+The testbench's shortest core reset holds it low for exactly two clk_reg cycles. No minimum pulse width is specified
+for ``rst_adc_n`` and ``rst_reg_n``.
+
+After all three resets the block is in listen mode with the registers at their reset values. A register request may
+be presented in the first cycle after rst_reg_n rises, and it is acknowledged once the register side is out of reset.
+The mode-switch test holds all three resets low for 20 clk_reg cycles.
+
+A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Its own domain
+     - Other domains
+   * - ``rst_adc_n``
+     - The ingress registers clear and ADC words are not taken. The FIFO is emptied.
+     - The core sees no words and its clock keeps running. The first word after the reset restarts the folds and drops
+       the sweep in progress. The registers are unaffected.
+   * - ``rst_core_n``
+     - Fold, sweep, CFAR and the core configuration take their reset values, and the FIFO is emptied. The clock
+       selector returns to clk_adc, which keeps running through the reset, and STATUS.FULL_RATE reads 0.
+     - The ingress drops ADC words during the reset. The register side keeps its contents and sends the whole
+       configuration again once the core is out of reset. That switches the core back to full rate if CTRL.MODE is 1,
+       which needs clk_pll. The reset raises no decision or sweep event.
+   * - ``rst_reg_n``
+     - Every register takes its reset value, and ``reg_ack`` and ``wake`` stay low.
+     - The core receives the reset configuration once the register side is out of reset. It returns to listen mode
+       through a normal switch, which needs clk_pll, and restarts its folds if FOLD changed. A decision or sweep that
+       completes during the register reset is lost.
+
+``rst_core_n`` alone is therefore enough to restart the classifier.
+
+Mode switch
 -----------
 
-The specification's port budgets are: 1,000 ps of input delay on ``adc_data`` and ``adc_valid`` against clk_adc, and
-4.0 ns of input and output delay on the register port and ``wake`` against clk_reg. Port delays count from the mean
-clock arrival at the block's registers, so the chip's clock at each port must be balanced to the block's insertion
-delay, which the Liberty views give. The views assume a BUFx2 driver and a 10 fF load at every port.
+Software switches the mode through CTRL.MODE (Aalenian-PCC interface, section Mode switch). Every write of CTRL also
+writes MODE, so a write that changes WAKE_EN or FOLD must carry the present MODE.
+
+To go to full rate, start the PLL, write CTRL with MODE 1, and read STATUS until FULL_RATE is 1. To go to listen,
+write CTRL with MODE 0, read STATUS until FULL_RATE is 0, and only then stop clk_pll low. clk_pll must not stop while
+STATUS.FULL_RATE is 1.
+
+The selector stops the running clock after a high phase, so that clk_core rests low, and then starts the other one.
+The steps from the register write follow, with the clock that counts each and its number of cycles. Each crossing into
+another clock may take one more cycle of the receiving clock.
+
+.. list-table:: Listen to full rate
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Cycles
+   * - The write takes effect and the register side sends the configuration.
+     - clk_reg
+     - 1
+   * - The core receives MODE.
+     - clk_core, running from clk_adc
+     - 3
+   * - The clk_pll side sees the request and withdraws the grant from clk_adc.
+     - clk_pll
+     - 3
+   * - The clk_adc side sees the withdrawal and stops its gate.
+     - clk_adc
+     - 3
+   * - The clk_pll side sees clk_adc stopped and starts its gate.
+     - clk_pll
+     - 3
+   * - STATUS.FULL_RATE reads 1.
+     - clk_reg
+     - 2
+
+.. list-table:: Full rate to listen
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Cycles
+   * - The write takes effect and the register side sends the configuration.
+     - clk_reg
+     - 1
+   * - The core receives MODE.
+     - clk_core, running from clk_pll
+     - 3
+   * - The clk_pll side sees the request and stops its gate.
+     - clk_pll
+     - 3
+   * - The clk_pll side returns the grant to clk_adc.
+     - clk_pll
+     - 1
+   * - The clk_adc side sees the grant and clk_pll stopped, and starts its gate.
+     - clk_adc
+     - 3
+   * - STATUS.FULL_RATE reads 0, counted from the stop of the clk_pll gate.
+     - clk_reg
+     - 2
+
+Added up at the nominal periods, a switch to full rate reaches STATUS.FULL_RATE about 48 ns after the write, and at
+most about 64 ns. A switch to listen reaches it after about 36 ns, when the clk_pll side has already returned the
+grant. A configuration send that is still waiting for the acknowledge of an earlier one can delay the start by up to
+12 clk_reg and 6 clk_core cycles.
+
+Until its gate stops, the core runs on the old clock in the old mode and goes on folding and sweeping. clk_core then
+stops for a few cycles of the two sources, while ADC words that arrive wait in the FIFO. Two clk_core cycles after the
+new clock starts, the core sees the new rate, restarts its folds and drops the sweep in progress without a result. The
+first decision at the new rate therefore comes after two new folds and a sweep (Aalenian-PCC specification, section
+Decision latency). The register port is served throughout.
+
+In the mode-switch test of |run|, on the routed netlist without cell delays, each of the three switches read the new
+STATUS.FULL_RATE 60 ns after the write, at the second STATUS read of a bench that reads STATUS every 30 ns. The longest
+clk_core stop was 6.5 ns, and no clk_core phase was shorter than 470 ps. Without cell delays these figures show the
+selector's sequencing only. The phases with cell and wire delays are those of the static check in the section Clocks.
 
 Power
 -----
 
-The grid has M1 and M2 rails and straps on M5 and M6. The chip grid must cross the block every 40 um at most and
-connect to every M6 strap of VDD and VSS where it crosses it; the sign-off feeds the block at exactly these points
-(signoff/pcc.toml, [power] sources, 140 points a net). The static IR drop limit of 3% is the block's own share; the
-chip's drop down to these points comes on top of it. Fed on only four straps a net at the same pitch, the block's drop
-was 4.4 and 4.6%.
+The block's grid has M1 and M2 rails, horizontal M6 straps and vertical M5 straps at a pitch of 5.4 um, M5 straps over
+the SRAMs' M4 supply pins, and the vertical M7 straps that are the supply pins (section Pins). Each M7 strap is
+connected to every M6 strap of its net where it crosses it. The M6 straps are not pins.
+
+The chip grid must connect to every M7 strap of VDD and of VSS. It can meet them from M8 or above, or abut them on
+M7. Because the straps stop inside the outline, an M7 connection has to enter the outline, which the abstract
+obstructs on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - M6 straps of VDD
+     - 28, centred at y = 4.137 um and every 5.4 um above it
+   * - M6 straps of VSS
+     - 28, centred at y = 3.753 um and every 5.4 um above it
+   * - Feed points of the static IR figure
+     - each M7 strap where it crosses an M6 strap of its net, 140 points a net
+   * - Static IR drop limit
+     - 3% per rail, the block's own share
+
+The static IR figure assumes exactly that feed. The sign-off feeds the block at these 140 points a net, which are
+listed under ``[power]`` in signoff/pcc.toml. The chip's drop down to these points comes on top of the block's. The
+drop measured is given in the README's targets table.
+
+PLL keep-out
+------------
+
+The keep-out for the PLL is 20 x 24 um at the southeast corner of the core, from x = 179.692 to 199.692 um and from
+y = 3.240 to 27.240 um in |run|. It has no rows and no cells, and the block has no wires on M1 to M4 inside it.
+
+The block uses M5 to M7 over the keep-out. Its power straps on M5, M6 and M7 cross it, among them the M7 supply pins
+at x = 180.24 um (VDD) and x = 179.856 um (VSS), and so do some of its signal and clock wires on M5 to M7. The abstract
+obstructs M1 to M7 over the whole outline, the keep-out included.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, stitched by location after global placement. Every scan flop
-of ASAP7 has an inverting output, so a chain of odd length delivers its pattern inverted. Inverter pairs that repair
-adds in chain hops do not change that. The flow writes each chain's end flops to build/pcc/scan_chains.txt, because
-they move whenever the block is placed again.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by location after global placement, so their
+lengths and end flops can change whenever the block is placed again. Every scan flop of ASAP7 has an inverting output,
+so a chain of odd length delivers its pattern inverted. The inverter pairs that repair adds in chain hops do not change
+that. ``scan_out[i]`` is the last flop of its chain in every mode.
+
+The table is taken from build/pcc/scan_chains.txt of |run|, which also names each chain's first and last flop.
 
 .. list-table::
    :header-rows: 1
@@ -96,12 +583,26 @@ they move whenever the block is placed again.
      - true
      - clk_core, then the ingress clock
 
-The 21 flops with an asynchronous reset (reset synchronizers and clock selector registers) and the eight selector
-synchronizer flops on clk_pll and clk_adc are not in any chain.
+In scan mode the core clock, the ingress clock and the register clock are all scan_clk. clk_pll and clk_adc then
+clock only the selector registers, which are outside the chains, and may run or stop.
 
-Floorplan
----------
+.. list-table:: Shift protocol
+   :header-rows: 1
 
-The ADC pins are on the west edge, ``clk_pll`` on the south edge beside the PLL keep-out at the southeast corner, and
-every other pin on the north edge. The keep-out (20 x 24 um) has no cells and no routing below M5, so the chip may
-route over it on M5 and above. Signals route on M1 to M7.
+   * - Step
+     - Ports
+   * - Enter scan mode
+     - ``scan_mode`` 1, with scan_clk low
+   * - Shift
+     - ``scan_en`` 1, scan_clk at up to 100 MHz for the longest chain, 1,844 cycles
+   * - Capture
+     - ``scan_en`` 0, one scan_clk pulse
+   * - Leave scan mode
+     - scan_clk low, then ``scan_mode`` 0, with scan_clk held low until ``scan_mode`` has fallen
+
+The shift constraints time the enable net, the shift paths and the capture paths at 10 ns. After a test the flops
+hold the last pattern, so all three resets are asserted before the block is used again.
+
+The 21 flops with an asynchronous reset are not in any chain. They are the 18 flops of the nine reset synchronizers and
+the three clock selector registers. Nor are the eight synchronizer flops of the selector that run on clk_pll and
+clk_adc alone.
