@@ -100,7 +100,7 @@ if {$input eq ""} {
   utl::error FLW 31 "cts: the selector's or3 has no input on the clk_pll gate"
 }
 set balance [odb::dbInst_create $block [[ord::get_db] findMaster $duty_cell] duty_balance]
-set high [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R] duty_balance_high]
+set high [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R] duty_balance_tie]
 set balanced [odb::dbNet_create $block duty_balanced]
 $balanced setSigType CLOCK
 set high_net [odb::dbNet_create $block duty_balance_high]
