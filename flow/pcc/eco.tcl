@@ -12,8 +12,12 @@ foreach {line layer resistance} [regexp -all -line -inline {^set_layer_rc -via (
 }
 close $file
 
+# hold floor of the rounds: sign-off's extraction reads the shortest hold paths about 1 ps below
+# this one, and the layout held 9.7 ps of hold at FF before, so the rounds aim above 11 ps
+set hold_floor 11.0
+
 proc eco_state {round} {
-  global platform
+  global platform hold_floor
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -21,7 +25,7 @@ proc eco_state {round} {
                     [sta::max_fanout_violation_count]}]
   puts [format "eco round %d: worst setup %.1f ps, worst hold %.1f ps, %d limit violations" \
     $round [expr {$setup * 1e12}] [expr {$hold * 1e12}] $limits]
-  expr {$setup < 0 || $hold < 0 || $limits > 0}
+  expr {$setup < 0 || $hold < $hold_floor * 1e-12 || $limits > 0}
 }
 
 # repair rounds on the routed layout; each reroutes only the nets that changed
@@ -29,14 +33,14 @@ set round 0
 while {[eco_state $round]} {
   incr round
   if {$round > 2} {
-    utl::warn FLW 30 "eco: violations left after two repair rounds"
+    utl::warn FLW 30 "eco: violations or hold under $hold_floor ps left after two repair rounds"
     break
   }
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $hold_floor
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
