@@ -173,3 +173,61 @@ Faults found since
      - medium
      - Both toggles reset in their own domain; the receivers follow them while either side is in reset.
      - make xcheck
+
+Review of the late layout changes
+---------------------------------
+
+Signal routing from M2, the M7 supply pins and the duty-cycle balance of the clock selector were reviewed against the
+requirements and the plan by working the same kind of cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The IR sources stood at every crossing of the M7 and M6 straps, 5.4 um apart along each M7 strap, so the M7
+       and M5 straps carried almost no current in the analysis, and the integration notes let the chip feed the M7
+       straps at their ends alone. Fed at both ends, the straps' resistance alone gives a drop of about 16%.
+     - high
+     - The feed is a chip grid of M8 straps every 20 um meeting each M7 strap, and the integration notes require it.
+       Fed every 40 um instead, the drop was 3.49%, over the limit.
+     - sign-off ir with the 40 feed points a net (R09)
+   * - L2
+     - The selector's full-rate phases lie within about 1 ps of 470 ps for a 50% clk_pll driven by the constraints'
+       BUFx2, whose rise is about 4 ps slower than its fall at SS. A PLL with equal edges gives a low phase of about
+       469.5 ps at SS.
+     - medium
+     - None in the layout, since the window of 1.5 ps is smaller than any PLL's duty-cycle tolerance. The integration
+       notes state the assumed driver and the duty-cycle accuracy that the chip must hold, and the README lists it as a
+       weakness.
+     - make phase
+   * - L3
+     - Every register and SRAM clock pin has a low phase under 470 ps (462 to 465 ps at SS), because the tree narrows
+       it, and no balance at the selector can move them all over 470 ps.
+     - medium
+     - The plan holds the 470 ps at the selector output, where clk_core is defined and the mode-switch simulation
+       probes it. The registers need their own pulse width, which the sign-off checks.
+     - make phase (sinks as information); sign-off slack, pulse width
+   * - L4
+     - The plan still gave the selector 50 ps, SLVT cells only and a 30 ps rise-fall difference, while the layout has
+       about 150 ps from the clk_pll port to the selector output and an RVT AND3.
+     - low
+     - The plan states the measured split and the AND3.
+     - make measures
+   * - L5
+     - A core reset at full rate clears the clk_pll enable and sets the clk_adc enable at once, so the clk_core low
+       phase in which it falls can end at the next clk_adc edge, as early as 228 ps after it began.
+     - low
+     - None in the frozen RTL. The plan states the exception: it occurs only while ``rst_core_n`` is low, when every
+       clk_core register is held in reset or is loaded before use.
+     - bench reset_core run (core reset at full rate, correct decision after it)
+   * - L6
+     - The database after the ECO's hold round had not been through the sign-off when it was reviewed.
+     - low
+     - The release run signs off that database.
+     - R09

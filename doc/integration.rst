@@ -378,8 +378,14 @@ The narrowest clk_core phase is computed by flow/pcc/check_phase.tcl (``make pha
 takes the routed layout's static rise and fall arrivals on the sign-off parasitics, in func and listen at SS, TT and
 FF, and assumes a 50% duty cycle at the source port. The phase is computed at the selector output
 (``u_clocks.u_core_or.u_cell/Y``) and, as information, at the clock pins of the registers and SRAMs. A selector phase
-under 470 ps fails the check. Any duty-cycle error of clk_pll or clk_adc at its port comes off these phases. The
-measured phases are given in the README's targets table.
+under 470 ps fails the check. The measured phases are given in the README's targets table.
+
+The selector's full-rate phases lie within about 1 ps of 470 ps. They hold for a clk_pll with a 50% duty cycle at the
+port, driven as the constraints assume (a BUFx2_ASAP7_75t_R, with a rise transition about 4 ps slower than its fall at
+SS). Any duty-cycle error of the PLL and any difference between its rise and fall transitions at the port come off
+these phases directly, so a chip whose PLL cannot hold each phase within 0.4 ps of half the period at the port will give
+a clk_core phase under 470 ps. At the register clock pins the low phase is about 8 ps shorter again (462 ps at SS),
+which the registers' own pulse-width checks allow with a wide margin.
 
 The clk_pll pin is on the south edge at x = 169.740 um in |run|, about 10 um west of the PLL keep-out.
 
@@ -517,9 +523,10 @@ The block's grid has M1 and M2 rails, horizontal M6 straps and vertical M5 strap
 the SRAMs' M4 supply pins, and the vertical M7 straps that are the supply pins (section Pins). Each M7 strap is
 connected to every M6 strap of its net where it crosses it. The M6 straps are not pins.
 
-The chip grid must connect to every M7 strap of VDD and of VSS. It can meet them from M8 or above, or abut them on
-M7. Because the straps stop inside the outline, an M7 connection has to enter the outline, which the abstract
-obstructs on M7.
+The chip grid must meet every M7 strap of VDD and of VSS from M8, with horizontal M8 straps of each net at most 20 um
+apart over the whole block, and connect to each M7 strap of its net where it crosses it. An M7 connection at the ends
+of the straps alone is not enough, because the M7 and M5 straps would then carry the block's whole current over its
+height.
 
 .. list-table::
    :header-rows: 1
@@ -530,14 +537,17 @@ obstructs on M7.
      - 28, centred at y = 4.137 um and every 5.4 um above it
    * - M6 straps of VSS
      - 28, centred at y = 3.753 um and every 5.4 um above it
+   * - Chip grid assumed
+     - M8 straps of each net every 20 um, at y = 10, 30, ..., 150 um, each meeting the five M7 straps of its net
    * - Feed points of the static IR figure
-     - each M7 strap where it crosses an M6 strap of its net, 140 points a net
+     - the 40 crossings of each net, with an ideal supply at each
    * - Static IR drop limit
      - 3% per rail, the block's own share
 
-The static IR figure assumes exactly that feed. The sign-off feeds the block at these 140 points a net, which are
+The static IR figure assumes exactly that feed. The sign-off feeds the block at these 40 points a net, which are
 listed under ``[power]`` in signoff/pcc.toml. The chip's drop down to these points comes on top of the block's. The
-drop measured is given in the README's targets table.
+drop measured is given in the README's targets table. With M8 straps every 40 um instead (20 points a net), the drop
+was 3.49% on VDD and 3.43% on VSS, over the limit (R09).
 
 PLL keep-out
 ------------

@@ -466,8 +466,26 @@ the RTL. The FIFO paths from clk_adc to clk_core are therefore timed as synchron
 
 The insertion budget of clk_core, from either source port to any sink, is 350 ps: selector 50, trunk 90, tree 180 and
 30 of margin, with 80 ps of skew. The trunk and the tree are built as one tree from the selector's output, so only the
-selector's share and the total can be measured. The selector and the whole tree use SLVT cells, and the tree above
-its leaves routes on M5 to M7 at double spacing.
+selector's share and the total can be measured. The selector and the whole tree use SLVT cells, but for the AND3 of
+the duty balance below, and the tree above its leaves routes on M5 to M7 at double spacing.
+
+At full rate a clk_pll half period is 471.5 ps, so the selector may distort the duty cycle by at most 1.5 ps before a
+clk_core phase falls under the 470 ps that the requirements set. clk_core is defined at the selector output, so the
+phase is held there. The OR3x4 first placed fell about 30 ps later than it rose at SS, because an OR3 output falls
+through three series p-transistors (45 ps against a 20.5 ps rise) and the buffers ahead of it also fall more slowly.
+An AND3 (RVT) with two inputs tied high therefore stands ahead of the OR3's clk_pll input, because its own slow edge
+is the rise, and the clk_pll gate and the OR3 are sized (ICGx2, OR3x1) so that both phases at the selector output
+stay above 470 ps at every corner. These three cells are placed at clock tree synthesis and kept from resizing. The
+tree below the selector narrows the low phase by a few picoseconds more on the way to the registers, which their own
+pulse-width checks cover.
+
+The AND3 takes about 38 ps at SS, so clk_pll reaches the selector output about 150 ps after its port, against the 140
+ps (trunk 90, selector 50) of the budget, and the tree takes about 160 ps of its 180.
+
+A core reset at full rate clears the clk_pll enable and sets the clk_adc enable at once, so the clk_core phase in
+which it falls can end early, at the next clk_adc edge. This is the one exception to the break-before-make order. It
+can only happen while ``rst_core_n`` is low, when every clk_core register is either held in reset, which the
+synchronized reset reasserts on each following clk_adc edge, or is loaded before use.
 
 Resets and crossings
 --------------------
@@ -508,10 +526,12 @@ shortened by the keep-out. The statistic units sit at the unload ends of the lan
 north edge. The core clock selector sits at the centroid of the clk_core sinks.
 
 Pins: the ADC interface on the west edge, clk_pll on the south edge beside the keep-out, and the register port, wake,
-``rst_core_n`` and scan on the north edge. Signals and clocks route on M1 to M7. The SRAMs block M1 to M4, so signals
-cross them on M5 to M7.
+``rst_core_n`` and scan on the north edge. Signals route on M2 to M7 and reach the cells' M1 pins through V1, as the
+kit's stock blocks do, and clock trunks route on M5 to M7. The SRAMs block M1 to M4, so signals cross them on M5 to
+M7.
 
-The power grid has M1 and M2 rails and straps on M5 and M6, with straps over the SRAMs' M4 supply pins. Its static drop
-depends on where the chip grid feeds it. The sign-off feeds every M6 strap of both nets where a chip grid crossing the
-block every 40 um would meet it (140 points a net); fed on four straps a net at that pitch, the drop was 4.4 and 4.6%
-against the 3% limit.
+The power grid has M1 and M2 rails, straps on M5 and M6, straps over the SRAMs' M4 supply pins, and vertical M7 straps
+every 40 um that are the block's supply pins, because the abstract obstructs M7 over the whole block for its own
+wires. Its static drop depends on where the chip grid feeds it. The sign-off feeds each M7 strap where it crosses an M6
+strap of its net (140 points a net); fed on four M6 straps a net at the same pitch, before the M7 straps existed, the
+drop was 4.4 and 4.6% against the 3% limit.

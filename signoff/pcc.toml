@@ -7,67 +7,28 @@ synth = "build/pcc/synth.v"
 def = "build/pcc/eco.def"
 gds = "build/pcc/eco.gds"
 
-# the chip grid holds the block's M7 straps, every 40 um, at each crossing with an M6 strap of their net
+# the chip grid: M8 straps of each net every 20 um, meeting the block's five M7 straps of that net; with M8 every
+# 40 um the drop is over the limit
 [power]
 sources.VDD = [
-  ["M7", 20.24, 4.137], ["M7", 60.24, 4.137], ["M7", 100.24, 4.137], ["M7", 140.24, 4.137], ["M7", 180.24, 4.137],
-  ["M7", 20.24, 9.537], ["M7", 60.24, 9.537], ["M7", 100.24, 9.537], ["M7", 140.24, 9.537], ["M7", 180.24, 9.537],
-  ["M7", 20.24, 14.937], ["M7", 60.24, 14.937], ["M7", 100.24, 14.937], ["M7", 140.24, 14.937], ["M7", 180.24, 14.937],
-  ["M7", 20.24, 20.337], ["M7", 60.24, 20.337], ["M7", 100.24, 20.337], ["M7", 140.24, 20.337], ["M7", 180.24, 20.337],
-  ["M7", 20.24, 25.737], ["M7", 60.24, 25.737], ["M7", 100.24, 25.737], ["M7", 140.24, 25.737], ["M7", 180.24, 25.737],
-  ["M7", 20.24, 31.137], ["M7", 60.24, 31.137], ["M7", 100.24, 31.137], ["M7", 140.24, 31.137], ["M7", 180.24, 31.137],
-  ["M7", 20.24, 36.537], ["M7", 60.24, 36.537], ["M7", 100.24, 36.537], ["M7", 140.24, 36.537], ["M7", 180.24, 36.537],
-  ["M7", 20.24, 41.937], ["M7", 60.24, 41.937], ["M7", 100.24, 41.937], ["M7", 140.24, 41.937], ["M7", 180.24, 41.937],
-  ["M7", 20.24, 47.337], ["M7", 60.24, 47.337], ["M7", 100.24, 47.337], ["M7", 140.24, 47.337], ["M7", 180.24, 47.337],
-  ["M7", 20.24, 52.737], ["M7", 60.24, 52.737], ["M7", 100.24, 52.737], ["M7", 140.24, 52.737], ["M7", 180.24, 52.737],
-  ["M7", 20.24, 58.137], ["M7", 60.24, 58.137], ["M7", 100.24, 58.137], ["M7", 140.24, 58.137], ["M7", 180.24, 58.137],
-  ["M7", 20.24, 63.537], ["M7", 60.24, 63.537], ["M7", 100.24, 63.537], ["M7", 140.24, 63.537], ["M7", 180.24, 63.537],
-  ["M7", 20.24, 68.937], ["M7", 60.24, 68.937], ["M7", 100.24, 68.937], ["M7", 140.24, 68.937], ["M7", 180.24, 68.937],
-  ["M7", 20.24, 74.337], ["M7", 60.24, 74.337], ["M7", 100.24, 74.337], ["M7", 140.24, 74.337], ["M7", 180.24, 74.337],
-  ["M7", 20.24, 79.737], ["M7", 60.24, 79.737], ["M7", 100.24, 79.737], ["M7", 140.24, 79.737], ["M7", 180.24, 79.737],
-  ["M7", 20.24, 85.137], ["M7", 60.24, 85.137], ["M7", 100.24, 85.137], ["M7", 140.24, 85.137], ["M7", 180.24, 85.137],
-  ["M7", 20.24, 90.537], ["M7", 60.24, 90.537], ["M7", 100.24, 90.537], ["M7", 140.24, 90.537], ["M7", 180.24, 90.537],
-  ["M7", 20.24, 95.937], ["M7", 60.24, 95.937], ["M7", 100.24, 95.937], ["M7", 140.24, 95.937], ["M7", 180.24, 95.937],
-  ["M7", 20.24, 101.337], ["M7", 60.24, 101.337], ["M7", 100.24, 101.337], ["M7", 140.24, 101.337], ["M7", 180.24, 101.337],
-  ["M7", 20.24, 106.737], ["M7", 60.24, 106.737], ["M7", 100.24, 106.737], ["M7", 140.24, 106.737], ["M7", 180.24, 106.737],
-  ["M7", 20.24, 112.137], ["M7", 60.24, 112.137], ["M7", 100.24, 112.137], ["M7", 140.24, 112.137], ["M7", 180.24, 112.137],
-  ["M7", 20.24, 117.537], ["M7", 60.24, 117.537], ["M7", 100.24, 117.537], ["M7", 140.24, 117.537], ["M7", 180.24, 117.537],
-  ["M7", 20.24, 122.937], ["M7", 60.24, 122.937], ["M7", 100.24, 122.937], ["M7", 140.24, 122.937], ["M7", 180.24, 122.937],
-  ["M7", 20.24, 128.337], ["M7", 60.24, 128.337], ["M7", 100.24, 128.337], ["M7", 140.24, 128.337], ["M7", 180.24, 128.337],
-  ["M7", 20.24, 133.737], ["M7", 60.24, 133.737], ["M7", 100.24, 133.737], ["M7", 140.24, 133.737], ["M7", 180.24, 133.737],
-  ["M7", 20.24, 139.137], ["M7", 60.24, 139.137], ["M7", 100.24, 139.137], ["M7", 140.24, 139.137], ["M7", 180.24, 139.137],
-  ["M7", 20.24, 144.537], ["M7", 60.24, 144.537], ["M7", 100.24, 144.537], ["M7", 140.24, 144.537], ["M7", 180.24, 144.537],
-  ["M7", 20.24, 149.937], ["M7", 60.24, 149.937], ["M7", 100.24, 149.937], ["M7", 140.24, 149.937], ["M7", 180.24, 149.937],
+  ["M7", 20.24, 10], ["M7", 60.24, 10], ["M7", 100.24, 10], ["M7", 140.24, 10], ["M7", 180.24, 10],
+  ["M7", 20.24, 30], ["M7", 60.24, 30], ["M7", 100.24, 30], ["M7", 140.24, 30], ["M7", 180.24, 30],
+  ["M7", 20.24, 50], ["M7", 60.24, 50], ["M7", 100.24, 50], ["M7", 140.24, 50], ["M7", 180.24, 50],
+  ["M7", 20.24, 70], ["M7", 60.24, 70], ["M7", 100.24, 70], ["M7", 140.24, 70], ["M7", 180.24, 70],
+  ["M7", 20.24, 90], ["M7", 60.24, 90], ["M7", 100.24, 90], ["M7", 140.24, 90], ["M7", 180.24, 90],
+  ["M7", 20.24, 110], ["M7", 60.24, 110], ["M7", 100.24, 110], ["M7", 140.24, 110], ["M7", 180.24, 110],
+  ["M7", 20.24, 130], ["M7", 60.24, 130], ["M7", 100.24, 130], ["M7", 140.24, 130], ["M7", 180.24, 130],
+  ["M7", 20.24, 150], ["M7", 60.24, 150], ["M7", 100.24, 150], ["M7", 140.24, 150], ["M7", 180.24, 150],
 ]
 sources.VSS = [
-  ["M7", 19.856, 3.753], ["M7", 59.856, 3.753], ["M7", 99.856, 3.753], ["M7", 139.856, 3.753], ["M7", 179.856, 3.753],
-  ["M7", 19.856, 9.153], ["M7", 59.856, 9.153], ["M7", 99.856, 9.153], ["M7", 139.856, 9.153], ["M7", 179.856, 9.153],
-  ["M7", 19.856, 14.553], ["M7", 59.856, 14.553], ["M7", 99.856, 14.553], ["M7", 139.856, 14.553], ["M7", 179.856, 14.553],
-  ["M7", 19.856, 19.953], ["M7", 59.856, 19.953], ["M7", 99.856, 19.953], ["M7", 139.856, 19.953], ["M7", 179.856, 19.953],
-  ["M7", 19.856, 25.353], ["M7", 59.856, 25.353], ["M7", 99.856, 25.353], ["M7", 139.856, 25.353], ["M7", 179.856, 25.353],
-  ["M7", 19.856, 30.753], ["M7", 59.856, 30.753], ["M7", 99.856, 30.753], ["M7", 139.856, 30.753], ["M7", 179.856, 30.753],
-  ["M7", 19.856, 36.153], ["M7", 59.856, 36.153], ["M7", 99.856, 36.153], ["M7", 139.856, 36.153], ["M7", 179.856, 36.153],
-  ["M7", 19.856, 41.553], ["M7", 59.856, 41.553], ["M7", 99.856, 41.553], ["M7", 139.856, 41.553], ["M7", 179.856, 41.553],
-  ["M7", 19.856, 46.953], ["M7", 59.856, 46.953], ["M7", 99.856, 46.953], ["M7", 139.856, 46.953], ["M7", 179.856, 46.953],
-  ["M7", 19.856, 52.353], ["M7", 59.856, 52.353], ["M7", 99.856, 52.353], ["M7", 139.856, 52.353], ["M7", 179.856, 52.353],
-  ["M7", 19.856, 57.753], ["M7", 59.856, 57.753], ["M7", 99.856, 57.753], ["M7", 139.856, 57.753], ["M7", 179.856, 57.753],
-  ["M7", 19.856, 63.153], ["M7", 59.856, 63.153], ["M7", 99.856, 63.153], ["M7", 139.856, 63.153], ["M7", 179.856, 63.153],
-  ["M7", 19.856, 68.553], ["M7", 59.856, 68.553], ["M7", 99.856, 68.553], ["M7", 139.856, 68.553], ["M7", 179.856, 68.553],
-  ["M7", 19.856, 73.953], ["M7", 59.856, 73.953], ["M7", 99.856, 73.953], ["M7", 139.856, 73.953], ["M7", 179.856, 73.953],
-  ["M7", 19.856, 79.353], ["M7", 59.856, 79.353], ["M7", 99.856, 79.353], ["M7", 139.856, 79.353], ["M7", 179.856, 79.353],
-  ["M7", 19.856, 84.753], ["M7", 59.856, 84.753], ["M7", 99.856, 84.753], ["M7", 139.856, 84.753], ["M7", 179.856, 84.753],
-  ["M7", 19.856, 90.153], ["M7", 59.856, 90.153], ["M7", 99.856, 90.153], ["M7", 139.856, 90.153], ["M7", 179.856, 90.153],
-  ["M7", 19.856, 95.553], ["M7", 59.856, 95.553], ["M7", 99.856, 95.553], ["M7", 139.856, 95.553], ["M7", 179.856, 95.553],
-  ["M7", 19.856, 100.953], ["M7", 59.856, 100.953], ["M7", 99.856, 100.953], ["M7", 139.856, 100.953], ["M7", 179.856, 100.953],
-  ["M7", 19.856, 106.353], ["M7", 59.856, 106.353], ["M7", 99.856, 106.353], ["M7", 139.856, 106.353], ["M7", 179.856, 106.353],
-  ["M7", 19.856, 111.753], ["M7", 59.856, 111.753], ["M7", 99.856, 111.753], ["M7", 139.856, 111.753], ["M7", 179.856, 111.753],
-  ["M7", 19.856, 117.153], ["M7", 59.856, 117.153], ["M7", 99.856, 117.153], ["M7", 139.856, 117.153], ["M7", 179.856, 117.153],
-  ["M7", 19.856, 122.553], ["M7", 59.856, 122.553], ["M7", 99.856, 122.553], ["M7", 139.856, 122.553], ["M7", 179.856, 122.553],
-  ["M7", 19.856, 127.953], ["M7", 59.856, 127.953], ["M7", 99.856, 127.953], ["M7", 139.856, 127.953], ["M7", 179.856, 127.953],
-  ["M7", 19.856, 133.353], ["M7", 59.856, 133.353], ["M7", 99.856, 133.353], ["M7", 139.856, 133.353], ["M7", 179.856, 133.353],
-  ["M7", 19.856, 138.753], ["M7", 59.856, 138.753], ["M7", 99.856, 138.753], ["M7", 139.856, 138.753], ["M7", 179.856, 138.753],
-  ["M7", 19.856, 144.153], ["M7", 59.856, 144.153], ["M7", 99.856, 144.153], ["M7", 139.856, 144.153], ["M7", 179.856, 144.153],
-  ["M7", 19.856, 149.553], ["M7", 59.856, 149.553], ["M7", 99.856, 149.553], ["M7", 139.856, 149.553], ["M7", 179.856, 149.553],
+  ["M7", 19.856, 10], ["M7", 59.856, 10], ["M7", 99.856, 10], ["M7", 139.856, 10], ["M7", 179.856, 10],
+  ["M7", 19.856, 30], ["M7", 59.856, 30], ["M7", 99.856, 30], ["M7", 139.856, 30], ["M7", 179.856, 30],
+  ["M7", 19.856, 50], ["M7", 59.856, 50], ["M7", 99.856, 50], ["M7", 139.856, 50], ["M7", 179.856, 50],
+  ["M7", 19.856, 70], ["M7", 59.856, 70], ["M7", 99.856, 70], ["M7", 139.856, 70], ["M7", 179.856, 70],
+  ["M7", 19.856, 90], ["M7", 59.856, 90], ["M7", 99.856, 90], ["M7", 139.856, 90], ["M7", 179.856, 90],
+  ["M7", 19.856, 110], ["M7", 59.856, 110], ["M7", 99.856, 110], ["M7", 139.856, 110], ["M7", 179.856, 110],
+  ["M7", 19.856, 130], ["M7", 59.856, 130], ["M7", 99.856, 130], ["M7", 139.856, 130], ["M7", 179.856, 130],
+  ["M7", 19.856, 150], ["M7", 59.856, 150], ["M7", 99.856, 150], ["M7", 139.856, 150], ["M7", 179.856, 150],
 ]
 
 [[mode]]
