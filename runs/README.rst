@@ -98,3 +98,39 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0 router, 1 deck marker
      - 55,813 cells
+   * - signals on M2 to M7, 6730db7
+     - R07
+     - GDS
+     - +41.0 ps
+     - 0
+     - +9.6 ps
+     - 2
+     - 0
+     -
+   * - sign-off at 2761ae1, M7 supply pins and duty balance
+     - R08
+     - sign-off
+     - +52.9 ps
+     - 0
+     - +7.9 ps
+     -
+     - 0 router, 0 deck markers
+     - 56,065 cells
+   * - IR feed of a chip grid, M8 every 40 and 20 um
+     - R09
+     - sign-off ir
+     -
+     -
+     -
+     -
+     -
+     - 56,340 cells
+   * - release run at d62d43d
+     - R09
+     - sign-off
+     - +52.9 ps
+     - 0
+     - +11.6 ps
+     -
+     - 0 router, 0 deck markers in seven draws
+     - 56,340 cells
