@@ -4,8 +4,8 @@ Aalenian-PCC is a blind preamble-code and PRF classifier for the listen-mode rec
 5-bit I/Q ADC samples modulo the symbol length of both IEEE 802.15.4 HRP PRFs, correlates two consecutive folds
 against all 24 ternary preamble codes at every code phase and sample offset in an array of 96 correlator cells, and
 raises `wake` with the code, PRF, phase and score when one code's peak-to-mean ratio stands out. It is one flat block,
-`pcc`, in ASAP7: about 55,800 placed cells and six fakeram_256x64 SRAMs, with the core at 1.06 GHz from the PLL at full rate
-and at 499.2 MHz from the ADC clock in listen mode, on one layout with three modes (func, listen, shift).
+`pcc`, in ASAP7: about 56,340 placed cells and six fakeram_256x64 SRAMs, with the core at 1.06 GHz from the PLL at
+full rate and at 499.2 MHz from the ADC clock in listen mode, on one layout with three modes (func, listen, shift).
 
 <img src="doc/pcc_layout.png" width="420" alt="routed pcc layout">
 
@@ -13,56 +13,74 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 notes in [doc/integration.rst](doc/integration.rst), the review table in [doc/design_review.rst](doc/design_review.rst),
 and the runs in [runs/](runs/).
 
+## Release 1.0
+
+Release 1.0 is signed off. It is the design of commit d62d43d, and the tag v1.0 marks the commit that releases it
+with these documents. Its layout and every figure below come from the release run: `make signoff` on a fresh
+clone of commit d62d43d with an empty `build/`, 8 threads, which rebuilt the block from the RTL to the filled GDS,
+ECO included, built the hand-off views, ran the whole sign-off with `--record` and the project's own scripts. The
+sign-off gave **SIGNOFF PASS** with an empty signoff/pending, and every own script passed (runs/r09_release_run.rst).
+The sign-off's figures are in runs/signoff.csv. The commits after d62d43d change documents and the recorded
+figures only.
+
 ## Targets and results
 
-The figures come from the whole sign-off run made with `signoff run signoff/pcc.toml --record` at commit a2da5d1
-(its figures are in runs/signoff.csv and its report excerpt in runs/r06_signoff_final.rst), and from the project's
-own scripts on the same layout, unless the row says otherwise.
-
-| Target | Required | Measured | Source | State |
+| Target | Required | Measured in the release run | Source | State |
 |---|---|---|---|---|
-| Core clock, full rate | 943 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup +35.1 (SS), +271.7 (TT), +358.7 (FF) ps in func | sign-off slack | closed |
-| Listen and shift | 2,003 ps and 10 ns | setup +126.1 ps (listen), +685.5 ps (shift) | sign-off slack | closed |
-| Hold | every mode at SS and FF, 8 ps uncertainty | +9.7 ps at FF, +27.8 ps at SS, in every mode | sign-off slack | closed |
-| Port budgets | 1,000 ps on the sample bus, 4.0 ns on the register port and wake | as specified | sign-off sdc, clocks | closed |
-| clk_core insertion | at most 350 ps from either source, func and listen | 270.5 ps from clk_pll, 288.6 ps from clk_adc (SS) | make measures | closed |
-| clk_core skew | at most 80 ps | 22.8 ps (SS, 14,329 sinks including the six SRAMs) | make measures | closed |
-| Outline | 1.3:1, 47% starting utilization | 196.7 x 150.9 um core (1.30:1), 47.1% at the start, 48.8% at the end | floorplan check, make measures | closed |
+| Core clock, full rate | 943 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup +52.9 (SS), +276.3 (TT), +360.3 (FF) ps in func | sign-off slack | closed |
+| Listen and shift | 2,003 ps and 10 ns | setup +107.5 ps (listen), +682.9 ps (shift) at SS | sign-off slack | closed |
+| Hold | every mode at SS and FF, 8 ps uncertainty | +11.6 ps at FF, +29.7 ps at SS, in every mode | sign-off slack | closed |
+| Port budgets | 1,000 ps on the sample bus, 4.0 ns on the register port and wake | as specified, port skew within its limits | sign-off sdc, clocks | closed |
+| clk_core insertion | at most 350 ps from either source, func and listen | 309.1 ps from clk_pll, 286.1 ps from clk_adc (SS) | make measures | closed |
+| clk_core skew | at most 80 ps | 22.3 ps (SS, 14,329 sinks including the six SRAMs, an estimate) | make measures | closed |
+| clk_core phase in a mode switch | none under 470 ps | 470.4 ps at the selector output (func, FF) with the layout's delays; 986.4 ps in listen; 471.5 ps in the zero-delay mode-switch simulation | make phase, make mode-switch | closed, see weaknesses |
+| Outline | 1.3:1, 47% starting utilization | 196.7 x 150.9 um core (1.30:1), 31,868 um2 die, 47.1% at the start, 49.0% at the end | floorplan check, make measures, sign-off goals | closed |
 | PLL keep-out | 20 x 24 um at the southeast corner, no cells, no routing below M5 | as required | floorplan check | closed |
 | Pins | ADC west, clk_pll south beside the keep-out, the rest north | as required | floorplan check | closed |
-| Routing layers | M1 to M7 | M1 to M7 | sign-off routing | closed |
-| SLVT share | at most 35% of cells | 12.2% | make measures | closed |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.20% (VDD), 1.12% (VSS) | sign-off ir | closed |
-| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | 1 marker of V0.M1.AUX.3 (68 of 336 windows checked); LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | open |
-| Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,180 synthesized, 55,813 placed logic cells) | synthesis, sign-off placement | closed |
+| Routing layers | M1 to M7 | signals on M2 to M7, clocks on M5 to M7, supply pins on M7 | sign-off routing, floorplan check | closed |
+| SLVT share | at most 35% of cells | 9.0% | make measures | closed |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.18% (VDD), 2.13% (VSS), fed by a chip grid of M8 straps every 20 um | sign-off ir | closed |
+| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and six more seeds, 68 of 336 windows each; LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | closed |
+| Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,180 synthesized, 56,340 placed logic cells) | synthesis, make measures | closed |
 | Sweep, full rate | at most 19,100 cycles scaled to 128 | 25,392 cycles, 19,044 scaled | bench FIGURE, sign-off goals | closed |
 | Sweep, listen | at most 9,600 cycles scaled to 128 | 12,728 cycles, 9,546 scaled | bench FIGURE, sign-off goals | closed |
 | Decision latency | within 27 symbols at 128 correlators | 25.6 (full rate), 27.2 (listen) at 96 | bench, reference model | open: 0.2 over at 96, accepted for the smaller array |
-| Mode switch | no clk_core phase under 470 ps, correct decision after the second | 471.5 ps shortest, exact decision | make mode-switch (zero-delay netlist) | closed |
-| Function | bench, coverage 90%, mutants 26/30 and 14/20 | 12 runs pass; 100% of lines, 99.7% of branches; 27 of 30 and 15 of 20 mutants caught | sign-off bench, coverage, mutants | closed |
+| Mode switch | a switch each way under traffic, correct decision after the second | three switches, STATUS.FULL_RATE after 60 ns each; exact code, phase, offset and score after the last | make mode-switch (zero-delay routed netlist) | closed |
+| Function | bench, coverage 90%, mutants 85% and 70% | 18 bench items pass; 100% of lines, 99.7% of branches; 29 of 30 and 15 of 20 mutants caught | sign-off bench, coverage, mutants | closed |
 | Netlists | equal to the RTL; bench on netlists from random starts | equiv, rtl and gatesim pass | sign-off equiv, rtl, gatesim | closed |
 | Scan | eight chains, flush through every chain | 8 chains of 1,843 or 1,844 flops, flush passes | make scan-flush, floorplan check | closed |
 | Reset | no control output unknown after reset | none in 285 samples | make xcheck | closed |
-
+| Hand-off views | GDS, netlists, LEF, Liberty, SPEF, SDC | all built and read back by `make views` | make views | closed |
 
 ### What is closed and what is open
 
-**The block is not signed off.** The whole sign-off at a2da5d1 gave SIGNOFF FAIL: 27 checks pass and drc fails on one
-deck marker (rule V0.M1.AUX.3, at the B2 pin of one OAI22x1 cell), which now stands in signoff/pending; with it
-listed, such a result is SIGNOFF OPEN. An ECO that mirrored the cell and rerouted its nets left 5 router violations,
-so it was not kept (runs/r06_signoff_final.rst). Every timing, electrical, layout, function and logic
-check passes in all three modes at SS, TT and FF, and so do the project's own scripts listed in the table.
+Every check of the sign-off passes in func, listen and shift at SS, TT and FF, and so do the project's own scripts in
+the table. signoff/pending is empty.
 
-Other open items:
+Open items and known weaknesses:
 
 - The listen-mode decision takes 27.2 symbol periods at the chosen 96 correlators, 0.2 over the 27 stated for the
   planned 128. The requirements accept the slower sweep of a smaller array, and 96 is the size that comes nearest the
   planned 50,000 cells (R01).
-- A preamble that begins inside a pair of folds can still be decided wrongly by that pair's sweep in a few percent
-  of arrival times, mostly the right code at a wrong phase or offset (specification, CFAR; review S6).
-- The mode-switch simulation is zero-delay: it shows the selector's sequencing on the routed netlist, not runts that
-  only cell delays could cause (tests/mode_switch/README.rst). The clock gates' enable timing is checked by static
-  timing.
+- A preamble that begins inside a pair of folds can be decided wrongly by that pair's sweep: the reference model
+  gives 1 to 16 wrong decisions in 508 sweeps for some codes (up to 3.1%), mostly the right code at a wrong phase or
+  offset (specification, CFAR; review S6).
+- The selector's full-rate phases are within about 1 ps of 470 ps (470.4 ps low at FF at the narrowest). They assume a
+  clk_pll port with a 50% duty cycle driven as the constraints state, so the chip's PLL must hold each phase within
+  0.4 ps of half the period (integration notes, Clocks; review L2). At the register and SRAM clock pins the low
+  phase is 462.2 ps at the narrowest (SS), under 470 ps, which the registers' pulse-width checks allow (review L3).
+- A core reset at full rate can end one clk_core low phase early, at the next clk_adc edge, while the core is in reset
+  (specification, Clocks; review L5).
+- ``rst_core_n`` must be low for at least two clk_reg cycles; a shorter pulse can raise a false sweep event
+  (interface specification, Resets).
+- The IR figure holds only for the chip grid that the integration notes require (M8 straps every 20 um on each
+  M7 supply strap); with M8 every 40 um the drop is 3.49%, over the limit.
+- Figures that include an SRAM path or SRAM clock pin at SS or FF rest on the SRAM's typical-only timing view and are
+  estimates. The SRAMs are empty cells in the GDS, because the kit has no layout for them.
+- The mode-switch simulation is zero-delay. It shows the selector's sequencing on the routed netlist; the phase
+  with cell and wire delays is the static figure of `make phase`.
+- One mutant of 30 over all modules and 5 of 20 in control logic survive the bench (tb/README.rst lists them with
+  the reason each changes nothing that the interface specification fixes).
 
 The RTL is frozen at commit f8e7df7 (the crossing toggles take a reset). Any later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
@@ -73,7 +91,6 @@ store was rewritten from an indexed part-select into two plain selects, because 
 reading misread the indexed form. The two forms describe the same store, and the sign-off's rtl and equiv checks prove
 the layout netlist against the plain one.
 
-
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
@@ -83,11 +100,16 @@ The test command, which CI runs through `.ci/run`, is:
 It lints the RTL at 96, 128 and 160 correlators, runs the reference model's tests, runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants), synthesizes, takes the layout through scan stitching and
 detailed placement, runs `signoff run --early` on the placed DEF, proves the placed netlist equal to the RTL, and holds
-the layout to the floorplan and scan targets. `make signoff` rebuilds everything from a clean checkout to the routed
-layout and GDS, ECO included, and runs the whole sign-off and the project's own measures (`make measures`,
-`make scan-flush`, `make xcheck`, `make mode-switch`).
+the layout to the floorplan and scan targets.
+
+`make signoff` rebuilds everything from a clean checkout to the routed, filled and streamed layout, ECO included,
+builds the hand-off views (`make views`), and runs the whole sign-off with `--record` and the project's own scripts:
+`make measures` (clk_core insertion and skew, utilization, SLVT share), `make phase` (the narrowest clk_core phase),
+`make check-floorplan`, `make xcheck`, `make mode-switch` and `make scan-flush` on the routed netlist. It takes about
+51 minutes on 8 threads. `make views` writes the GDS, the netlists, the LEF abstract, the Liberty models, the SPEF and
+the standalone constraints into build/pcc/views/ (integration notes, Delivered views).
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route,
-simulation, equivalence), OpenROAD, KLayout, Verilator, Python 3 with NumPy and pytest, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off: only its
-SIGNOFF PASS signs the block off. `build/` holds every result and is never committed.
+simulation, equivalence), OpenROAD, OpenSTA, KLayout, Verilator, Yosys, Python 3 with NumPy and pytest, the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off: only
+its SIGNOFF PASS signs the block off. `build/` holds every result and is never committed.
