@@ -532,6 +532,7 @@ M7.
 
 The power grid has M1 and M2 rails, straps on M5 and M6, straps over the SRAMs' M4 supply pins, and vertical M7 straps
 every 40 um that are the block's supply pins, because the abstract obstructs M7 over the whole block for its own
-wires. Its static drop depends on where the chip grid feeds it. The sign-off feeds each M7 strap where it crosses an M6
-strap of its net (140 points a net); fed on four M6 straps a net at the same pitch, before the M7 straps existed, the
-drop was 4.4 and 4.6% against the 3% limit.
+wires. Its static drop depends on where the chip grid feeds it. The sign-off feeds each M7 strap where a chip grid of
+horizontal M8 straps every 20 um crosses it (40 points a net), and the integration notes require that grid. The M7
+and M5 straps carry the current vertically between the M8 straps, so the pitch of the chip grid sets most of the drop:
+with M8 straps every 40 um the drop is 3.49%, over the 3% limit.
