@@ -47,8 +47,16 @@ Verdict lines of the sign-off:
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pcc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clone has no copy of the locked limits beside it, so its lock check had nothing to compare. In the working tree
-of the same commit, ``signoff lock`` passed (0 of 1 locked files missing or changed).
+The clone has no copy of the locked limits beside it, so its lock check had nothing to compare. In the working tree,
+on the same layout (identical ECO DEF) at commit 87f3c77, which changes documents only, the release bars were run as
+well, with ``signoff run signoff/pcc.toml --release -j 8``. That run compared the lock (2 of 2 items) and the figures
+of runs/signoff.csv written by the release run (24 of 24 items) and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS pcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Timing
 ------

@@ -21,7 +21,8 @@ clone of commit d62d43d with an empty `build/`, 8 threads, which rebuilt the blo
 ECO included, built the hand-off views, ran the whole sign-off with `--record` and the project's own scripts. The
 sign-off gave **SIGNOFF PASS** with an empty signoff/pending, and every own script passed (runs/r09_release_run.rst).
 The sign-off's figures are in runs/signoff.csv. The commits after d62d43d change documents and the recorded
-figures only.
+figures only. The release bars (`signoff run signoff/pcc.toml --release`) were also run on the same layout at commit
+87f3c77, with the lock and the recorded figures compared, and gave SIGNOFF PASS with 29 checks passed.
 
 ## Targets and results
 
