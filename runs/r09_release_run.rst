@@ -7,12 +7,11 @@ fill and the ECO to the streamed GDS, built the hand-off views, ran the whole si
 project's own scripts. It took 50 minutes 44 seconds and ended with SIGNOFF PASS, and every own script passed.
 signoff/pending was empty. runs/signoff.csv is the file that this run wrote.
 
-Verdict lines of the sign-off:
+Verdict lines of the sign-off, but for the lock line, which is taken up below:
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 38 s
@@ -47,7 +46,7 @@ Verdict lines of the sign-off:
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pcc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The clone has no copy of the locked limits beside it, so its lock check had nothing to compare. In the working tree,
+The clone has no copy of the locked limits beside it, so its lock check was not applicable and compared nothing. In the working tree,
 on the same layout (identical ECO DEF) at commit 87f3c77, which changes documents only, the release bars were run as
 well, with ``signoff run signoff/pcc.toml --release -j 8``. That run compared the lock (2 of 2 items) and the figures
 of runs/signoff.csv written by the release run (24 of 24 items) and ended:
