@@ -1,9 +1,9 @@
 #!/bin/bash
-# eqcheck of a layout netlist against the RTL: usage equiv.sh NETLIST STAGES_DIR WORK_DIR RTL_FILES..
+# eqcheck of a layout netlist against the RTL: usage equiv.sh NETLIST HINTS_DIR WORK_DIR RTL_FILES..
 set -euo pipefail
 
 netlist=$1
-stages=$2
+hints=$2
 shift 2
 # eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its own folder
 work=$(realpath -m "$1")
@@ -39,7 +39,7 @@ perl -0pe 's/,\s*scan_out\)/)/; s/\boutput\s+\[7:0\]\s+scan_out;/wire [7:0] scan
   -e 's/^\s*TAPCELL_\w+\s+\S+\s*\(\s*\);\n//mg' "$netlist" > "$work/in/net.v"
 grep -q "wire \[7:0\] scan_out;" "$work/in/net.v" || { echo "equiv: scan_out not found in $netlist"; exit 1; }
 if grep -q "(scan_en)" "$work/in/net.v"; then echo "equiv: scan_en still read in the netlist copy"; exit 1; fi
-cp -r "$stages" "$work/in/stages"
+cp -r "$hints" "$work/in/hints"
 
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
@@ -58,7 +58,8 @@ constants: {scan_en: 0}
 reset: {rst_adc_n: 0, rst_core_n: 0, rst_reg_n: 0}
 reset_cycles: 4
 unset_registers: chosen_after_reset
-hints: ['in/stages']
+hints: ['in/hints']
+clock_gates: as_enables
 budget_wall_s: $budget
 threads: $threads
 report_json: report.json

@@ -40,7 +40,13 @@ set_dont_touch [get_cells {u_clocks.u_gate_pll u_clocks.u_gate_adc u_clocks.u_ga
 
 read_sdc -read_dir /opt/signoff constraints/pcc_flow.sdc
 
+# clock gates from the registers' own load enables, at least eight bits a gate and one gate for each
+# correlator cell's 56-bit sums or results, so that none needs a tree behind it; the selector's
+# flops stay on their source clocks
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 64 -except {u_clocks.*}
+
 synthesize -effort medium -stages $out/stages
+write_hints $out/hints
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_design_area > $out/synth_area.txt
