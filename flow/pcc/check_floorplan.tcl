@@ -221,6 +221,11 @@ proc scan_loads {net} {
   return $found
 }
 
+# clock domain through buffers, inverters and the clock gates from synthesis
+proc clock_gate {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clocks.* [$inst getName]]}
+}
+
 set roots [dict create]
 proc clock_root {flop} {
   global roots
@@ -231,6 +236,10 @@ proc clock_root {flop} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [clock_gate $driver]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {$driver eq "" || ![repeater $driver]} {
       dict set roots $key [expr {$driver eq "" ? [$net getName] : [$driver getName]}]

@@ -39,6 +39,18 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect $hold
   incr swapped
 }
+
+# the clock gates from synthesis open in shift: scan_en drives their test enable. The selector's
+# three gates keep theirs tied low.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} continue
+  set test [$inst findITerm SE]
+  $test disconnect
+  $test connect $scan_enable
+  incr gates
+}
+
 global_connect
 check_supply_pins
 
@@ -47,5 +59,6 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr left }
 }
 puts "scan: $swapped flops swapped, $unscanned on selector clocks kept, [expr {$left - $unscanned}] without a scan twin"
+puts "scan: $gates clock gates opened by scan_en"
 report_design_area
 save_stage 2_scan

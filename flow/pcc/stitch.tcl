@@ -17,13 +17,22 @@ proc driver_of {net} {
   return ""
 }
 
-# clock domain: the cell that drives the flop's clock, through buffers and inverters
+# clock domain: the cell that drives the flop's clock, through buffers, inverters and the clock
+# gates from synthesis, which scan_en opens in shift
+proc clock_gate {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clocks.* [$inst getName]]}
+}
+
 proc clock_root {flop} {
   set net [[$flop findITerm CLK] getNet]
   while {1} {
     set driver [driver_of $net]
     if {$driver eq ""} { return [$net getName] }
     set inst [$driver getInst]
+    if {[clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![repeater $inst]} { return [$inst getName] }
     set net [[$inst findITerm A] getNet]
   }
@@ -292,9 +301,27 @@ proc buffer_group {master loads prefix} {
   return [$inst findITerm A]
 }
 
+# each clock gate's test enable goes beside one of its registers in chain order
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {![clock_gate $inst]} continue
+  set flop ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set flop [$iterm getInst]
+      break
+    }
+  }
+  if {$flop eq ""} { error "stitch: clock gate [$inst getName] drives no scan flop" }
+  dict lappend gated [$flop getName] [$inst findITerm SE]
+}
+
 set loads {}
 foreach order $orders {
-  foreach flop $order { lappend loads [$flop findITerm SE] }
+  foreach flop $order {
+    lappend loads [$flop findITerm SE]
+    if {[dict exists $gated [$flop getName]]} { lappend loads {*}[dict get $gated [$flop getName]] }
+  }
 }
 foreach {level master fanout} {leaf BUFx4_ASAP7_75t_R 32 branch BUFx6f_ASAP7_75t_R 16 root BUFx12f_ASAP7_75t_R 64} {
   set inputs {}
