@@ -182,3 +182,12 @@ proc area_um2 {master} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
+
+# a cell at a place of the settings, {x y orientation} in microns, held there
+proc place_fixed {inst place} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $place x y orient
+  $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}

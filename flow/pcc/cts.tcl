@@ -19,12 +19,100 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# trees in slvt, trunks and upper levels at double spacing; the router keeps the least width on
-# every layer whose cuts can't be widened with the wire
+# a gate whose registers spread wide is split by place into parts of about 30 um, each behind a
+# copy of the gate on the same clock and enables, so that no gated net is longer than a leaf's
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {int(ceil(double($dx + $dy) / $dbu / 30.0))}]
+  if {$parts < 2} continue
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+  for {set part 1} {$part < $parts} {incr part} {
+    set group [lrange $sorted [expr {$part * [llength $sorted] / $parts}] [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_part$part]
+    set gated [odb::dbNet_create $block [$net getName]_part$part]
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    [$copy findITerm GCLK] connect $gated
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $gated
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+global_connect
+puts "cts: $copies copies of clock gates whose registers spread wide"
+
+# placement puts a gate between its enable logic and its registers; it goes to the centre of its
+# registers, where its clock net is shortest, and is legalized with the repairs below
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }]
+  set xs [lmap load $loads { lindex [$load getLocation] 0 }]
+  set ys [lmap load $loads { lindex [$load getLocation] 1 }]
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $loads]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+}
+
+# the clock gates from synthesis stand at the leaf level and drive their registers with no tree
+# behind them, in slvt like the leaf buffers and sized by their load; the tree builder would
+# size every gate up to the largest
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} continue
+  set load [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  set size [expr {$load > 32 ? "8DC" : $load > 16 ? "5" : "3"}]
+  replace_cell [$inst getName] ICGx${size}_ASAP7_75t_SL
+  incr gates
+}
+puts "cts: $gates clock gates sized by their load"
+
+# trees in slvt, none behind the gates; trunks and upper levels at double spacing, and the router
+# keeps the least width on every layer whose cuts can't be widened with the wire
 set clock_cells [lmap size {4 8 12f 16f 24} { string cat BUFx$size _ASAP7_75t_SL }]
 create_ndr -name clock_wide -spacing *2
+set gated_cells [get_cells clockgate*]
+set gated_nets [get_nets -of_objects [get_pins -of_objects $gated_cells -filter "direction == output"]]
+set_dont_touch [concat $gated_cells $gated_nets]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_cells -max_skew [dict get $settings clock_skew] \
   -apply_ndr none
+unset_dont_touch [concat $gated_cells $gated_nets]
+
+# the clk_pll trunk into the selector keeps release 1.0's cells and places, as the selector does:
+# the port buffer, the buffer at the selector and the one to the selector's own flops
+set gate_pll [$block findInst u_clocks.u_gate_pll.u_cell]
+set selector_buffer [[[[$gate_pll findITerm CLK] getNet] getFirstOutput] getInst]
+set port_buffer [[[[$selector_buffer findITerm A] getNet] getFirstOutput] getInst]
+set flop_buffer [lmap iterm [[[$selector_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $gate_pll} continue
+  $iterm getInst
+}]
+set trunk [list $port_buffer $selector_buffer {*}$flop_buffer]
+set masters [lmap inst $trunk { [$inst getMaster] getName }]
+if {[[[$port_buffer findITerm A] getNet] getName] ne "clk_pll" || [llength $trunk] != 3 ||
+    ![string match BUF* [join $masters]]} {
+  utl::error FLW 33 "cts: the clk_pll trunk is [lmap inst $trunk { $inst getName }] ($masters), not three buffers"
+}
+foreach inst $trunk master {BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} place [dict get $settings pll_trunk] {
+  replace_cell [$inst getName] $master
+  place_fixed $inst $place
+}
+set_dont_touch [get_cells [lmap inst $trunk { $inst getName }]]
 
 # a clock with a few registers may be left without a tree; give it a buffer
 proc is_register {inst} {
@@ -59,6 +147,21 @@ for {set index 0} {$index < [llength $tree]} {incr index} {
   }
 }
 puts "cts: clk_core tree of [llength $tree] nets, [dict size $leaves] leaf buffers"
+
+# clock gates from synthesis and what stands behind them
+set gates 0
+set behind 0
+foreach net $tree {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal] && ![is_register [$load getInst]]} { incr behind }
+    }
+  }
+}
+puts "cts: $gates clock gates in the clk_core tree, $behind cells other than registers behind them"
 
 # each sram gets a buffer of its own on the net above the leaf buffer nearest its clock pin, so
 # that it is clocked with the registers around it and loads no upper level with its long pin wire
@@ -110,14 +213,20 @@ $input connect $balanced
 [$balance findITerm A] connect $gated
 foreach pin {B C} { [$balance findITerm $pin] connect $high_net }
 [$high findITerm H] connect $high_net
-lassign [$or3 getLocation] x y
 foreach inst [list $balance $high] {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  place_fixed $inst [dict get $settings selector [$inst getName]]
 }
 global_connect
 set_dont_touch [get_cells {u_clocks.u_gate_pll.u_cell u_clocks.u_core_or.u_cell duty_balance}]
 puts "cts: $duty_cell ahead of the selector's [[$input getMTerm] getName] input"
+
+# the tree's first stage, the or3's only load, at its place of release 1.0
+set first [lmap iterm [[[$or3 findITerm Y] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }]
+if {[llength $first] != 1 || [[[lindex $first 0] getMaster] getName] ne "BUFx24_ASAP7_75t_SL"} {
+  utl::error FLW 32 "cts: the selector's or3 drives [lmap inst $first { [$inst getMaster] getName }], not one BUFx24 in SLVT"
+}
+place_fixed [lindex $first 0] [dict get $settings clock_root]
+set_dont_touch [get_cells [[lindex $first 0] getName]]
 
 # upper levels of every tree: wide rule, and M5 and above by the clock layers
 set wide 0

@@ -52,6 +52,12 @@ set sites [expr {int(round($core_width / $site_width))}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, %d taps, core %d rows x %d sites" \
   $cell_area $macro_area $taps $rows $sites]
 
+# the outline was frozen with the RTL of release 1.0 and the power sources of sign-off stand on its
+# straps, so later netlists keep it
+lassign [dict get $settings outline] rows sites
+puts [format "floorplan: outline held at %d rows x %d sites, %.1f%% utilization" $rows $sites \
+  [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($rows * $row_height * $sites * $site_width)}]]
+
 set margin [dict get $settings core_margin]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]

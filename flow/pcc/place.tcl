@@ -32,27 +32,12 @@ puts [format "place: %d lanes in bands of %.1f um, %.1f um apart" $count $band_h
 
 global_placement -timing_driven -density [dict get $settings place_density]
 
-# clock selector at the centroid of the clk_core sinks
-set root [[$block findInst u_clocks.u_core_or.u_cell] findITerm Y]
-set sum_x 0.0
-set sum_y 0.0
-set sinks 0
-foreach iterm [[$root getNet] getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  lassign [[$iterm getInst] getLocation] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr sinks
-}
-set center_x [expr {int($sum_x / $sinks)}]
-set center_y [expr {int($sum_y / $sinks)}]
+# clock selector where release 1.0 stood it, at the centroid of the clk_core sinks as placed then;
+# its cells and the tree's first stage keep those places, because the 470 ps clk_core phase was
+# measured on them
 foreach name {u_gate_pll.u_cell u_gate_adc.u_cell u_gate_scan.u_cell u_core_or.u_cell} {
-  set inst [$block findInst u_clocks.$name]
-  $inst setLocation $center_x $center_y
-  $inst setPlacementStatus PLACED
+  place_fixed [$block findInst u_clocks.$name] [dict get $settings selector u_clocks.$name]
 }
-puts [format "place: clock selector at %.1f %.1f um, centroid of %d sinks" \
-  [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}] $sinks]
 
 # selector and test muxes in SLVT
 set swapped 0
