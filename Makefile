@@ -192,7 +192,7 @@ scan-flush: $(NETLIST) $(DFT)/cells.v
 	  status=$$?; grep "^flush:" $(DFT)/flush.log; exit $$status
 
 equiv: $(BUILD)/5_place.v
-	$(PROVE_NETLIST) $(BUILD)/5_place.v $(BUILD)/stages $(DFT)/equiv $(RTL)
+	$(PROVE_NETLIST) $(BUILD)/5_place.v $(BUILD)/hints $(DFT)/equiv $(RTL)
 
 xcheck:
 	@mkdir -p $(DFT)
@@ -234,11 +234,26 @@ ROUTED := $(firstword $(wildcard $(BUILD)/eco.v) $(BUILD)/final.v)
 mode-switch: $(ROUTED) $(DFT)/cells.v
 	tclsh tests/mode_switch/run.tcl $(ROUTED) $(DFT)/cells.v tests/models/fakeram_256x64.v build/modesw 4
 
+# power by unit and kind from a sign-off run's power check (full rate and listen), with the clock
+# pins of the registers apart
+POWER_RUNS ?= build/signoff/$(BLOCK) build/signoff/$(BLOCK)_listen
+.PHONY: power-units
+power-units:
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	for run in $(POWER_RUNS); do \
+	  name=$$(basename $$run); \
+	  PCC_POWER_RUN=$$run PCC_POWER_TABLE=$(BUILD)/reports/power_$$name.tsv openroad -no_init -no_splash -threads $(THREADS) \
+	    -exit flow/pcc/power_units.tcl > $(LOGS)/power_$$name.log 2>&1 || { tail -3 $(LOGS)/power_$$name.log; exit 1; }; \
+	  grep -A12 "^clock network" $(LOGS)/power_$$name.log; \
+	done
+
 # every level from the RTL to the routed, filled and streamed layout, ECO included, then the whole
-# sign-off and the project's own scripts; each runs, and the target fails if any failed
+# sign-off, listen-mode power and the project's own scripts; each runs, and the target fails if any
+# failed
 signoff: eco views
 	status=0; \
 	signoff run signoff/$(BLOCK).toml -j $(THREADS) --record || status=1; \
-	for target in measures phase check-floorplan xcheck mode-switch; do $(MAKE) $$target || status=1; done; \
+	signoff run signoff/$(BLOCK)_listen.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
+	for target in power-units measures phase check-floorplan xcheck mode-switch; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/eco.v || status=1; \
 	exit $$status

@@ -1,8 +1,9 @@
 source flow/common.tcl
 set build [expr {[info exists ::env(PCC_BUILD)] ? $::env(PCC_BUILD) : "build/pcc"}]
 
-# clk_core insertion from its source port and skew over every sink (flops, clock gates and the
-# srams' clock pins), one mode and corner a session, on the routed layout with sign-off's parasitics
+# clk_core insertion from its source port and skew over the registers and the srams' clock pins,
+# with the clock gates' arrivals apart, one mode and corner a session, on the routed layout with
+# sign-off's parasitics
 set mode $::env(PCC_MODE)
 set corner $::env(PCC_CORNER)
 set def [expr {[info exists ::env(PCC_DEF)] ? $::env(PCC_DEF) : "$build/eco.def"}]
@@ -27,11 +28,15 @@ read_sdc constraints/pcc_$mode.sdc
 set ::clock_tree_built 1
 read_sdc constraints/pcc_$mode.sdc
 
-# sinks of clk_core
+# sinks of clk_core, and the clock gates in its tree
 set sinks {}
+set gates {}
 foreach pin [get_pins -hierarchical {*/CLK */clk}] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-  if {"clk_core" in $clocks && [get_property $pin direction] eq "input"} {
+  if {"clk_core" ni $clocks || [get_property $pin direction] ne "input"} continue
+  if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+    lappend gates $pin
+  } else {
     lappend sinks $pin
   }
 }
@@ -59,6 +64,11 @@ set spread [expr {$insertion - [tcl::mathfunc::min {*}$early]}]
 
 set line [format "%s %s: %d sinks (%d srams), insertion %.1f ps (%s), skew %.1f ps (%s to %s), early-late spread %.1f ps" \
   $mode $corner [llength $sinks] $srams $insertion [lindex $late end 1] $skew [lindex $late 0 1] [lindex $late end 1] $spread]
+if {[llength $gates]} {
+  set gate_arrivals [lsort -real [lmap pin $gates { get_property $pin arrival_max_rise }]]
+  append line [format "; %d clock gates, late arrival %.1f to %.1f ps" [llength $gates] [lindex $gate_arrivals 0] \
+    [lindex $gate_arrivals end]]
+}
 file mkdir $build/reports
 set out [open $build/reports/clock_${mode}_$corner.txt w]
 puts $out $line

@@ -110,11 +110,12 @@ lassign [phases $selector_arrivals] high low pessimistic_high pessimistic_low
 set input_rise [get_property $selector_input arrival_max_rise]
 set input_fall [get_property $selector_input arrival_max_fall]
 
-# sinks of clk_core
+# sinks of clk_core: registers and srams, not the clock gates between
 set sinks {}
 foreach pin [get_pins -hierarchical {*/CLK */clk}] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-  if {"clk_core" in $clocks && [get_property $pin direction] eq "input"} {
+  if {"clk_core" in $clocks && [get_property $pin direction] eq "input" &&
+      ![string match ICG* [get_property [$pin instance] ref_name]]} {
     lappend sinks $pin
   }
 }
