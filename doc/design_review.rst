@@ -231,3 +231,61 @@ requirements and the plan by working the same kind of cases through them.
      - low
      - The release run signs off that database.
      - R09
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan to measure listen-mode power and bring it down by clock gating was reviewed against the requirements, this
+specification, the RTL, the clock and scan scripts and the release 1.0 run, for ways in which the work would break
+the signed-off block or leave its figures untrue. The plan was changed as stated, and each row names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock-gate wrapper ties the gate's test enable to 0 and the scan stage wires ``scan_en`` to the flops
+       only, so in shift a gate whose enable comes from shifting flops stops its flops; the stitcher takes each gate
+       as a clock domain of its own and fails a chain with two.
+     - high
+     - The scan stage drives the test enable of every gate that synthesis adds from ``scan_en`` (the selector's three
+       keep theirs at 0), no enable is held by case analysis, and the stitcher and the floorplan check trace a gated
+       register through its gate to the clock ahead of it.
+     - make scan-flush on the routed netlist; make check-floorplan (chain domains)
+   * - P2
+     - A gate whose enable comes from sweep activity closes when a core reset clears that activity, so synchronously
+       reset registers behind it keep old values, and an enable register behind its own gate is never reset.
+     - high
+     - Every enable comes from existing registers. Registers with a reset take it inside their load condition, so
+       their inferred gate is open during the synchronized core reset; the correlator cell's two enables name the
+       reset too. The gating is proved equal to the RTL with the synthesis hints.
+     - bench reset_core run; sign-off gatesim from random starts; make xcheck; make equiv
+   * - P3
+     - Gates in the clk_core tree are sinks that the clock script does not handle, the skew measure counted a gate's
+       clock pin as a sink, and an SRAM clock gate would be undone by the clock stage; insertion has 41 ps and FF
+       hold 1.6 ps over the floor.
+     - high
+     - Gates stand at the leaf level with nothing behind them, sized by their load and split where their registers
+       spread wide; the skew measure counts registers and SRAM clock pins and reports the gates apart; no SRAM clock
+       is gated; hold at FF is held at 10 ps or more.
+     - make measures in func and listen at every corner; sign-off slack and clocks
+   * - P4
+     - With the bench locked no test can be added, and the control-mutant figure is 15 of 20 against 14 needed; new
+       enables are control logic whose stuck-open mutants the proof of equal outputs may not set aside on a block of
+       this size.
+     - high
+     - Gating first as synthesis infers it, leaving the RTL and the draw as they are; an RTL change runs the mutation
+       check first and does not land if it takes a figure under its bar.
+     - ``signoff run --only mutants`` before the RTL change landed (R11)
+   * - P5
+     - The selector's low phase is 470.4 ps against 470 at full rate, set by the OR3's load, which tree changes
+       would move.
+     - high
+     - The selector, its duty-balance AND3, the tree's first buffer after the OR3 and the clk_pll trunk ahead of
+       the selector keep release 1.0's cells and places; tree changes stay below them.
+     - make phase at SS, TT and FF after every change to the clock tree

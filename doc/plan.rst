@@ -214,6 +214,12 @@ finished sums of the previous pass move into the cell's result register, so pass
 result registers of a lane then shift one result a cycle toward cell 0 and into the lane's statistic unit, cell 0 first.
 A length-31 pass unloads cells 0 to 30 in its 31 cycles; a length-127 pass unloads all 32.
 
+About half the chips of every code are zero, and a zero chip adds nothing, so the sums load only on a nonzero chip, on
+the first bin of a pass and during a core reset. Once a pass has unloaded, the chain carries zeros, so a result
+register loads only on the first bin of a pass, while its own result or the one above it is nonzero, and during a
+core reset; a zero result that would take a zero holds instead. Neither enable changes what a cell holds in any
+cycle. Synthesis turns each into a clock gate for the cell's 56 bits (Clock gating).
+
 Statistic
 ~~~~~~~~~
 
@@ -464,6 +470,25 @@ hold checks, because the flops' scan-input checks in Liberty do not depend on ``
 gate passes clk_adc without inversion, so every rising edge of clk_core is a rising edge of clk_adc, at the same time in
 the RTL. The FIFO paths from clk_adc to clk_core are therefore timed as synchronous 2.0 ns paths.
 
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis turns the load enables of the registers into clock gates (ICG), one gate for each set of 8 to 64 bits that
+share an enable: two in each correlator cell, for its sums and its results, and gates in the CFAR, the sweep, the
+fold engine, the statistic units, the core configuration, the FIFO words (on the ingress clock) and the register
+port (on the register clock). A set of fewer than 8 bits keeps its multiplexer. The selector's own registers, its
+three gates and the SRAM clocks are never gated. Every enable comes from registers, and none is held by case analysis
+in any mode. The registers with a reset take it synchronously inside their load condition, so their gate is open
+while the synchronized reset is active; the correlator cell's enables, whose registers have no reset, name the reset
+too. The test enable of every gate is ``scan_en``, so every gate is open in shift and the chains are those of the
+ungated design; the stitcher counts a gated register in the domain of the clock ahead of its gate.
+
+The gates stand at the leaf level of the tree. The tree builder takes each gate's clock pin as a sink and builds
+nothing behind a gate, and each gate is sized by its load (ICGx8DC in SLVT for 33 to 64 registers, ICGx5 and ICGx3
+for fewer), so that it drives its registers as a leaf buffer would. A gated register is later than an ungated one by
+about a gate's delay, which the 80 ps of skew hold. The measures count registers and SRAM clock pins as the sinks and
+report the gates' clock pins apart.
+
 The insertion budget of clk_core, from either source port to any sink, is 350 ps: selector 50, trunk 90, tree 180 and
 30 of margin, with 80 ps of skew. The trunk and the tree are built as one tree from the selector's output, so only the
 selector's share and the total can be measured. The selector and the whole tree use SLVT cells, but for the AND3 of
@@ -475,7 +500,9 @@ phase is held there. The OR3x4 first placed fell about 30 ps later than it rose 
 through three series p-transistors (45 ps against a 20.5 ps rise) and the buffers ahead of it also fall more slowly.
 An AND3 (RVT) with two inputs tied high therefore stands ahead of the OR3's clk_pll input, because its own slow edge
 is the rise, and the clk_pll gate and the OR3 are sized (ICGx2, OR3x1) so that both phases at the selector output
-stay above 470 ps at every corner. These three cells are placed at clock tree synthesis and kept from resizing. The
+stay above 470 ps at every corner. These three cells, the other two gates, the tree's first buffer after the OR3 and the clk_pll trunk ahead of the
+selector (a BUFx24 at the port, a BUFx12f at the selector and a BUFx4 to the selector's own flops) keep the cells
+and places that the phase was measured on at release 1.0, and are kept from resizing. The
 tree below the selector narrows the low phase by a few picoseconds more on the way to the registers, which their own
 pulse-width checks cover.
 
