@@ -549,6 +549,40 @@ listed under ``[power]`` in signoff/pcc.toml. The chip's drop down to these poin
 drop measured is given in the README's targets table. With M8 straps every 40 um instead (20 points a net), the drop
 was 3.49% on VDD and 3.43% on VSS, over the limit (R09).
 
+Power by mode
+~~~~~~~~~~~~~
+
+The sign-off command's power check gives the block's power on a workload of the testbench, run on the routed netlist
+with its extracted parasitics at the signed-off periods, at the typical corner (TT, 0.7 V, 25 C). Each SRAM counts
+at its Liberty power plus a fixed 3 mW, as the IR figure assumes, so the SRAM figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Workload
+     - Core clock
+     - Standard cells
+     - SRAMs
+     - Total
+   * - func
+     - the bench's workload run (two full-rate cases)
+     - clk_pll, 943 ps
+     - 22.6 mW
+     - 36.1 mW
+     - 58.6 mW
+   * - listen
+     - the bench's listen run (two listen-mode cases)
+     - clk_adc, 2,003 ps
+     - 10.8 mW
+     - 26.9 mW
+     - 37.7 mW
+
+The figures are those of |run| (run record R12). Most of the block's registers are behind clock gates that open only
+when they load, so the power depends on the traffic. The listen workload drives random values on ``adc_data[19:10]``,
+which listen mode does not use but the ingress registers and the FIFO carry; by an estimate (R10) these bits take
+under 0.1 mW, so a chip that holds them still saves little.
+
 PLL keep-out
 ------------
 
