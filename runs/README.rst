@@ -134,3 +134,57 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0 router, 0 deck markers in seven draws
      - 56,340 cells
+   * - power of release 1.0, listen mode and full rate
+     - R10
+     - sign-off power
+     -
+     -
+     -
+     -
+     -
+     - 56,340 cells
+   * - clock gating, trees ahead of the gates only (round 2)
+     - R11
+     - sign-off slack
+     - +29.2 ps
+     - 0
+     - -18.6 ps
+     -
+     -
+     -
+   * - clock gating, gates' nets held (round 4)
+     - R11
+     - sign-off slack, clocks
+     - +41.7 ps
+     - 0
+     - +10.6 ps
+     -
+     -
+     -
+   * - clock gating, gates split by place (round 5)
+     - R11
+     - sign-off slack, clocks
+     - +46.2 ps
+     - 0
+     - +12.1 ps
+     -
+     -
+     -
+   * - clock gating, gates at their registers' centre (round 6)
+     - R11
+     - sign-off slack, clocks, power
+     - +30.2 ps
+     - 0
+     - +12.1 ps
+     -
+     -
+     -
+   * - release run at fd3a95f (release 1.1)
+     - R12
+     - sign-off
+     - +30.2 ps
+     - 0
+     - +12.1 ps
+     -
+     - 0 router, 0 deck markers in 19 draws
+     - 57,263 cells

@@ -4,7 +4,7 @@ Aalenian-PCC is a blind preamble-code and PRF classifier for the listen-mode rec
 5-bit I/Q ADC samples modulo the symbol length of both IEEE 802.15.4 HRP PRFs, correlates two consecutive folds
 against all 24 ternary preamble codes at every code phase and sample offset in an array of 96 correlator cells, and
 raises `wake` with the code, PRF, phase and score when one code's peak-to-mean ratio stands out. It is one flat block,
-`pcc`, in ASAP7: about 56,340 placed cells and six fakeram_256x64 SRAMs, with the core at 1.06 GHz from the PLL at
+`pcc`, in ASAP7: about 57,260 placed cells and six fakeram_256x64 SRAMs, with the core at 1.06 GHz from the PLL at
 full rate and at 499.2 MHz from the ADC clock in listen mode, on one layout with three modes (func, listen, shift).
 
 <img src="doc/pcc_layout.png" width="420" alt="routed pcc layout">
@@ -13,41 +13,47 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 notes in [doc/integration.rst](doc/integration.rst), the review table in [doc/design_review.rst](doc/design_review.rst),
 and the runs in [runs/](runs/).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is signed off. It is the design of commit d62d43d, and the tag v1.0 marks the commit that releases it
-with these documents. Its layout and every figure below come from the release run: `make signoff` on a fresh
-clone of commit d62d43d with an empty `build/`, 8 threads, which rebuilt the block from the RTL to the filled GDS,
-ECO included, built the hand-off views, ran the whole sign-off with `--record` and the project's own scripts. The
-sign-off gave **SIGNOFF PASS** with an empty signoff/pending, and every own script passed (runs/r09_release_run.rst).
-The sign-off's figures are in runs/signoff.csv. The commits after d62d43d change documents and the recorded
-figures only. The release bars (`signoff run signoff/pcc.toml --release`) were also run on the same layout at commit
-87f3c77, with the lock and the recorded figures compared, and gave SIGNOFF PASS with 29 checks passed.
+| Release | Design commit | Release run and record | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | d62d43d | `make signoff` on a fresh clone of d62d43d, R09; documents up to f42d979 | SIGNOFF PASS (27 passed; lock compared by the release bars at 87f3c77, 29 passed) | first release |
+| 1.1 | fd3a95f | `make signoff` on a fresh clone of fd3a95f, R12 | SIGNOFF PASS (28 passed, lock compared) | listen-mode power 37% lower: load enables in the correlator cells and clock gates from the registers' enables (R10, R11) |
+
+Release 1.1 is the current release. Its layout and every figure below come from its release run: `make signoff
+THREADS=8` on a fresh clone of commit fd3a95f with an empty `build/` and an empty home folder, which rebuilt the block
+from the RTL to the filled GDS, ECO included, built the hand-off views, ran the whole sign-off with `--record`, the
+listen-mode power check and the project's own scripts (runs/r12_release_1_1.rst). The commits after fd3a95f change
+documents and the recorded figures only. Release 1.0's commit was built by `make signoff` with these installed
+tools in its own release run (R09) and was not rebuilt for release 1.1; the baseline power of R10 was measured on a
+build of d62d43d whose ECO DEF equals that of release 1.0's release run.
 
 ## Targets and results
 
 | Target | Required | Measured in the release run | Source | State |
 |---|---|---|---|---|
-| Core clock, full rate | 943 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup +52.9 (SS), +276.3 (TT), +360.3 (FF) ps in func | sign-off slack | closed |
-| Listen and shift | 2,003 ps and 10 ns | setup +107.5 ps (listen), +682.9 ps (shift) at SS | sign-off slack | closed |
-| Hold | every mode at SS and FF, 8 ps uncertainty | +11.6 ps at FF, +29.7 ps at SS, in every mode | sign-off slack | closed |
+| Core clock, full rate | 943 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup +30.2 (SS), +285.6 (TT), +368.7 (FF) ps in func | sign-off slack | closed |
+| Listen and shift | 2,003 ps and 10 ns | setup +95.0 ps (listen), +689.8 ps (shift) at SS | sign-off slack | closed |
+| Hold | every mode at SS and FF, 8 ps uncertainty | +12.1 ps at FF, +29.2 ps at SS, in every mode | sign-off slack | closed |
 | Port budgets | 1,000 ps on the sample bus, 4.0 ns on the register port and wake | as specified, port skew within its limits | sign-off sdc, clocks | closed |
-| clk_core insertion | at most 350 ps from either source, func and listen | 309.1 ps from clk_pll, 286.1 ps from clk_adc (SS) | make measures | closed |
-| clk_core skew | at most 80 ps | 22.3 ps (SS, 14,329 sinks including the six SRAMs, an estimate) | make measures | closed |
-| clk_core phase in a mode switch | none under 470 ps | 470.4 ps at the selector output (func, FF) with the layout's delays; 986.4 ps in listen; 471.5 ps in the zero-delay mode-switch simulation | make phase, make mode-switch | closed, see weaknesses |
-| Outline | 1.3:1, 47% starting utilization | 196.7 x 150.9 um core (1.30:1), 31,868 um2 die, 47.1% at the start, 49.0% at the end | floorplan check, make measures, sign-off goals | closed |
+| clk_core insertion | at most 350 ps from either source, func and listen | 327.0 ps from clk_pll, 315.7 ps from clk_adc (SS) | make measures | closed |
+| clk_core skew | at most 80 ps | 32.6 ps (SS, 14,329 sinks including the six SRAMs, an estimate; the 284 clock gates' pins apart) | make measures | closed |
+| clk_core phase in a mode switch | none under 470 ps | 470.4 ps at the selector output (func, FF) with the layout's delays; 985.1 ps in listen; 471.5 ps in the zero-delay mode-switch simulation | make phase, make mode-switch | closed, see weaknesses |
+| Power, listen mode | standard cells at least 15% under release 1.0's 17.12 mW (TT, listen run, clk_adc at 2,003 ps) | 10.75 mW of standard cells, 37.2% under release 1.0; 37.69 mW with the SRAMs | sign-off power with signoff/pcc_listen.toml | closed |
+| Power, full rate | standard cells no higher than release 1.0's 35.88 mW (TT, workload run, clk_pll at 943 ps) | 22.57 mW of standard cells, 37.1% under release 1.0; 58.65 mW with the SRAMs | sign-off power | closed |
+| Outline | 1.3:1, 47% starting utilization | 196.7 x 150.9 um core (1.30:1), 31,868 um2 die, 47.3% at the start, 49.4% at the end | floorplan check, make measures, sign-off goals | closed |
 | PLL keep-out | 20 x 24 um at the southeast corner, no cells, no routing below M5 | as required | floorplan check | closed |
 | Pins | ADC west, clk_pll south beside the keep-out, the rest north | as required | floorplan check | closed |
 | Routing layers | M1 to M7 | signals on M2 to M7, clocks on M5 to M7, supply pins on M7 | sign-off routing, floorplan check | closed |
-| SLVT share | at most 35% of cells | 9.0% | make measures | closed |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.18% (VDD), 2.13% (VSS), fed by a chip grid of M8 straps every 20 um | sign-off ir | closed |
-| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and six more seeds, 68 of 336 windows each; LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | closed |
-| Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,180 synthesized, 56,340 placed logic cells) | synthesis, make measures | closed |
+| SLVT share | at most 35% of cells | 9.1% | make measures | closed |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.00% (VDD), 1.96% (VSS), fed by a chip grid of M8 straps every 20 um | sign-off ir | closed |
+| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and 18 more seeds, 68 of 336 windows each, 240 windows in all (232 of the 258 that hold logic cells); LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | closed |
+| Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,187 synthesized, 57,263 placed logic cells) | synthesis, make measures | closed |
 | Sweep, full rate | at most 19,100 cycles scaled to 128 | 25,392 cycles, 19,044 scaled | bench FIGURE, sign-off goals | closed |
 | Sweep, listen | at most 9,600 cycles scaled to 128 | 12,728 cycles, 9,546 scaled | bench FIGURE, sign-off goals | closed |
 | Decision latency | within 27 symbols at 128 correlators | 25.6 (full rate), 27.2 (listen) at 96 | bench, reference model | open: 0.2 over at 96, accepted for the smaller array |
 | Mode switch | a switch each way under traffic, correct decision after the second | three switches, STATUS.FULL_RATE after 60 ns each; exact code, phase, offset and score after the last | make mode-switch (zero-delay routed netlist) | closed |
-| Function | bench, coverage 90%, mutants 85% and 70% | 18 bench items pass; 100% of lines, 99.7% of branches; 29 of 30 and 15 of 20 mutants caught | sign-off bench, coverage, mutants | closed |
+| Function | bench, coverage 90%, mutants 85% and 70% | 18 bench items pass; 100% of lines, 99.7% of branches; 28 of 30 and 14 of 20 mutants caught | sign-off bench, coverage, mutants | closed |
 | Netlists | equal to the RTL; bench on netlists from random starts | equiv, rtl and gatesim pass | sign-off equiv, rtl, gatesim | closed |
 | Scan | eight chains, flush through every chain | 8 chains of 1,843 or 1,844 flops, flush passes | make scan-flush, floorplan check | closed |
 | Reset | no control output unknown after reset | none in 285 samples | make xcheck | closed |
@@ -69,7 +75,9 @@ Open items and known weaknesses:
 - The selector's full-rate phases are within about 1 ps of 470 ps (470.4 ps low at FF at the narrowest). They assume a
   clk_pll port with a 50% duty cycle driven as the constraints state, so the chip's PLL must hold each phase within
   0.4 ps of half the period (integration notes, Clocks; review L2). At the register and SRAM clock pins the low
-  phase is 462.2 ps at the narrowest (SS), under 470 ps, which the registers' pulse-width checks allow (review L3).
+  phase is 459.8 ps at the narrowest (SS), under 470 ps, which the registers' pulse-width checks allow (review L3).
+  The selector phases are those of release 1.0, because the selector, the tree's first buffer and the clk_pll trunk
+  keep release 1.0's cells and places (review P5); a change above the tree's first buffer must measure them again.
 - A core reset at full rate can end one clk_core low phase early, at the next clk_adc edge, while the core is in reset
   (specification, Clocks; review L5).
 - ``rst_core_n`` must be low for at least two clk_reg cycles; a shorter pulse can raise a false sweep event
@@ -80,11 +88,16 @@ Open items and known weaknesses:
   estimates. The SRAMs are empty cells in the GDS, because the kit has no layout for them.
 - The mode-switch simulation is zero-delay. It shows the selector's sequencing on the routed netlist; the phase
   with cell and wire delays is the static figure of `make phase`.
-- One mutant of 30 over all modules and 5 of 20 in control logic survive the bench (tb/README.rst lists them with
-  the reason each changes nothing that the interface specification fixes).
+- Two mutants of 30 over all modules and 6 of 20 in control logic survive the bench (tb/README.rst lists them with
+  the reason each changes nothing that the interface specification fixes). The control figure is at its bar of 14,
+  and one survivor (19) was not traced in simulation. The bench is locked, so no test was added.
+- The clock gates' timing margins are narrower than release 1.0's: setup in func at SS is +30.2 ps (+52.9 at 1.0,
+  +25 allowed), and hold at FF +12.1 ps against a floor of +10.
 
 The RTL is frozen at commit f8e7df7 (the crossing toggles take a reset). Any later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+report, a review or a failing test, named in its commit message. Release 1.1 changed the correlator cell after the
+freeze, for its load enables, with the power report of R10 as the reason (commit 4ac8970); the mutation check ran on
+the changed RTL before it landed.
 
 The bench's model of the SRAM is the sign-off command's corrected one; the project's own netlist simulations use
 tests/models/fakeram_256x64.v, because the kit's Verilog model ORs each write into the old word. The sweep's shadow
@@ -104,10 +117,12 @@ detailed placement, runs `signoff run --early` on the placed DEF, proves the pla
 the layout to the floorplan and scan targets.
 
 `make signoff` rebuilds everything from a clean checkout to the routed, filled and streamed layout, ECO included,
-builds the hand-off views (`make views`), and runs the whole sign-off with `--record` and the project's own scripts:
-`make measures` (clk_core insertion and skew, utilization, SLVT share), `make phase` (the narrowest clk_core phase),
-`make check-floorplan`, `make xcheck`, `make mode-switch` and `make scan-flush` on the routed netlist. It takes about
-51 minutes on 8 threads. `make views` writes the GDS, the netlists, the LEF abstract, the Liberty models, the SPEF and
+builds the hand-off views (`make views`), runs the whole sign-off with `--record`, the listen-mode power check
+(`signoff run signoff/pcc_listen.toml --only power`, which includes signoff/pcc.toml and takes the bench's listen run
+as its workload), and the project's own scripts: `make power-units` (both power checks by unit and kind, with the
+registers' clock pins apart), `make measures` (clk_core insertion and skew, utilization, SLVT share), `make phase`
+(the narrowest clk_core phase), `make check-floorplan`, `make xcheck`, `make mode-switch` and `make scan-flush` on the
+routed netlist. The release run took 78 minutes on 8 threads, while other runs shared the machine. `make views` writes the GDS, the netlists, the LEF abstract, the Liberty models, the SPEF and
 the standalone constraints into build/pcc/views/ (integration notes, Delivered views).
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route,
