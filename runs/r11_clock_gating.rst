@@ -39,7 +39,8 @@ sign-off's slack and clocks checks of the routed layout.
      - as in release 1.0, the gates' nets held
      - routed. Slack passes (func +41.7 ps at SS, hold +10.6 ps at FF); insertion 345.4 ps, skew 69.8 ps. The clocks
        check failed on the clock slew at registers, 107 ps against 60 at TT on 275 pins: the tree builder had sized
-       every gate to ICGx8DC, and the CFAR's gates drove registers spread over 60 to 80 um
+       every gate to ICGx8DC, and the CFAR's gates drove registers spread over 60 to 80 um. Listen 10.87 mW of
+       standard cells, the figure that the RTL change's commit message quotes as from the first routed layout
      - gates held at their sizes while the tree is built; a gate whose registers span more than 30 um split by place
    * - 5
      - as 4, gates held and split (50 copies)
