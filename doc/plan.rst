@@ -485,7 +485,8 @@ ungated design; the stitcher counts a gated register in the domain of the clock 
 
 The gates stand at the leaf level of the tree. The tree builder takes each gate's clock pin as a sink and builds
 nothing behind a gate, and each gate is sized by its load (ICGx8DC in SLVT for 33 to 64 registers, ICGx5 and ICGx3
-for fewer), so that it drives its registers as a leaf buffer would. A gated register is later than an ungated one by
+for fewer), so that it drives its registers as a leaf buffer would. A gate whose registers spread over more than 30
+um is split by place into copies on the same clock and enables, and every gate stands at the centre of its registers. A gated register is later than an ungated one by
 about a gate's delay, which the 80 ps of skew hold. The measures count registers and SRAM clock pins as the sinks and
 report the gates' clock pins apart.
 
