@@ -52,6 +52,16 @@ Verdict lines of the sign-off:
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pcc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+On the same layout in the clone (commit fd3a95f, with the runs/signoff.csv that the release run wrote), the release
+bars were run as well, with ``signoff run signoff/pcc.toml --release -j 8`` and an output folder of their own. They
+compared the lock and the recorded figures and ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS pcc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The listen-mode power check (``signoff run signoff/pcc_listen.toml --only power -j 8``) passed its 5 items: 100% of
 the pins annotated, every clock of the listen run at its signed-off period.
 

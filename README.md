@@ -18,7 +18,7 @@ and the runs in [runs/](runs/).
 | Release | Design commit | Release run and record | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | d62d43d | `make signoff` on a fresh clone of d62d43d, R09; documents up to f42d979 | SIGNOFF PASS (27 passed; lock compared by the release bars at 87f3c77, 29 passed) | first release |
-| 1.1 | fd3a95f | `make signoff` on a fresh clone of fd3a95f, R12 | SIGNOFF PASS (28 passed, lock compared) | listen-mode power 37% lower: load enables in the correlator cells and clock gates from the registers' enables (R10, R11) |
+| 1.1 | fd3a95f | `make signoff` on a fresh clone of fd3a95f, R12 | SIGNOFF PASS (28 passed, lock compared); release bars on its layout, 29 passed | listen-mode power 37% lower: load enables in the correlator cells and clock gates from the registers' enables (R10, R11) |
 
 Release 1.1 is the current release. Its layout and every figure below come from its release run: `make signoff
 THREADS=8` on a fresh clone of commit fd3a95f with an empty `build/` and an empty home folder, which rebuilt the block
