@@ -42,7 +42,7 @@ $(eval $(call stamp,cts,$(BUILD)/5_place.odb $(FLOW) flow/pcc/cts.tcl $(SDC),$(B
 $(eval $(call stamp,route,$(BUILD)/7_cts.odb $(FLOW) flow/pcc/route.tcl $(SDC),$(BUILD)/7_cts.odb))
 $(eval $(call stamp,final,$(BUILD)/8_route.odb $(FLOW) flow/pcc/final.tcl,$(BUILD)/8_route.odb))
 $(eval $(call stamp,eco,$(BUILD)/final.odb $(FLOW) flow/pcc/eco.tcl $(SDC),$(BUILD)/final.odb))
-$(eval $(call stamp,early,$(BUILD)/5_place.def $(SDC) signoff/$(BLOCK).toml,$(BUILD)/5_place.def))
+$(eval $(call stamp,early,$(BUILD)/5_place.def $(SDC) signoff/$(BLOCK).toml signoff/$(BLOCK)_1_1.toml,$(BUILD)/5_place.def))
 
 $(BUILD)/synth.v: $(BUILD)/synth.md5
 	$(SYNTHESIZE) $(BUILD) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; false; }
@@ -127,7 +127,7 @@ doc/pcc_layout.png: $(BUILD)/eco.gds flow/pcc/layout_picture.tcl
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 
 build/signoff/$(BLOCK).early/report.json: $(BUILD)/early.md5 | $(BUILD)/5_place.def
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/5_place.def --out build/signoff/$(BLOCK).early
+	signoff run signoff/$(BLOCK)_1_1.toml --early $(BUILD)/5_place.def --out build/signoff/$(BLOCK).early
 
 # per-mode timing of the placement at the slow corner, the floorplan check and a picture
 .PHONY: modes check-floorplan picture
@@ -157,7 +157,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 function:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK).function
+	signoff run signoff/$(BLOCK)_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK).function
 
 # continuous integration, up to detailed placement and without routing
 ci:
@@ -246,6 +246,25 @@ power-units:
 	    -exit flow/pcc/power_units.tcl > $(LOGS)/power_$$name.log 2>&1 || { tail -3 $(LOGS)/power_$$name.log; exit 1; }; \
 	  grep -A12 "^clock network" $(LOGS)/power_$$name.log; \
 	done
+
+# release 1.2: the locked RTL and bench with the patches of eco/ applied, in a copy; ECO_PATCHES=eco/bench_1_2.patch
+# runs the new bench on release 1.1's RTL
+ECO_SOURCE ?= build/eco_1_2
+ECO_PATCHES ?= eco/rtl_1_2.patch eco/bench_1_2.patch
+ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: design.json $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 -c 'import json, sys; copy = sys.argv[1]; d = json.load(open("design.json")); \
+	  moved = lambda p: copy + "/" + p if p.startswith(("rtl/", "tb/")) else p; \
+	  d["files"] = [moved(p) for p in d["files"]]; d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
+	  json.dump(d, open(copy + "/design.json", "w"), indent=2)' $(ECO_SOURCE)
 
 # every level from the RTL to the routed, filled and streamed layout, ECO included, then the whole
 # sign-off, listen-mode power and the project's own scripts; each runs, and the target fails if any

@@ -1,11 +1,11 @@
 include = ["signoff/pcc.limits.toml", "signoff/pcc_logic.toml"]
-design = "design.json"
+design = "$design"
 patience = 3
 
 [files]
-synth = "build/pcc/synth.v"
-def = "build/pcc/eco.def"
-gds = "build/pcc/eco.gds"
+synth = "$layout/synth.v"
+def = "$layout/eco.def"
+gds = "$layout/eco.gds"
 
 # the chip grid: M8 straps of each net every 20 um, meeting the block's five M7 straps of that net; with M8 every
 # 40 um the drop is over the limit

@@ -1,6 +1,10 @@
 include = ["signoff/pcc.toml"]
 
-# listen-mode power: the core on clk_adc at 2.003 ns, activity from the bench's listen run
+# listen-mode power of the current release: the core on clk_adc at 2.003 ns, activity from the bench's listen run
+[vars]
+design = "build/eco_1_2/design.json"
+layout = "build/pcc_1_2"
+
 [power]
 mode = "listen"
 workload = "+test=listen +case=listen_code07,listen_code15"

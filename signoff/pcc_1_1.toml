@@ -1,0 +1,7 @@
+include = ["signoff/pcc.toml"]
+name = "pcc"
+
+# release 1.1: the locked design and its layout as the flow builds it
+[vars]
+design = "design.json"
+layout = "build/pcc"
