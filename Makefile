@@ -2,6 +2,9 @@ include tools/tools.mk
 
 BLOCK := pcc
 BUILD := build/$(BLOCK)
+# release 1.2's ECO layout, which the checks, the views and the picture read
+ECO_BUILD := build/pcc_1_2
+RELEASE_BUILD ?= $(ECO_BUILD)
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -88,27 +91,32 @@ $(eval $(call stream,eco))
 
 # handoff views of the routed block, each read back by the tool that takes it: gds, netlists,
 # abstract, parasitics, timing models of func and listen at each corner (one mode and one corner
-# a session), and each mode's constraints resolved on the layout
-VIEWS := $(BUILD)/views
-views: $(BUILD)/eco.gds
+# a session), and the constraints of each mode and corner resolved on the layout; the parasitics
+# and constraints are made by OpenROAD as sign-off makes its own, so that the views give its slacks
+VIEWS := $(RELEASE_BUILD)/views
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+views: export PCC_BUILD := $(RELEASE_BUILD)
+views: $(RELEASE_BUILD)/eco.gds
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS) $(LOGS)
-	cp $(BUILD)/eco.gds $(VIEWS)/pcc.gds
-	cp $(BUILD)/eco.v $(VIEWS)/pcc.v
-	$(LAYOUT) flow/pcc/views.tcl > $(LOGS)/views.log 2>&1 || { tail -20 $(LOGS)/views.log; exit 1; }
+	mkdir -p $(VIEWS) $(RELEASE_BUILD)/logs
+	cp $(RELEASE_BUILD)/eco.gds $(VIEWS)/pcc.gds
+	cp $(RELEASE_BUILD)/eco.v $(VIEWS)/pcc.v
+	$(LAYOUT) flow/pcc/views.tcl > $(RELEASE_BUILD)/logs/views.log 2>&1 || { tail -20 $(RELEASE_BUILD)/logs/views.log; exit 1; }
+	$(VIEWS_OPENROAD) flow/pcc/views_spef.tcl > $(RELEASE_BUILD)/logs/views_spef.log 2>&1 || { tail -20 $(RELEASE_BUILD)/logs/views_spef.log; exit 1; }
 	for mode in func listen; do for corner in SS TT FF; do \
-	  PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/views_model.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	  PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/views_model.tcl > $(RELEASE_BUILD)/logs/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(RELEASE_BUILD)/logs/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	for mode in func listen shift; do \
-	  PCC_MODE=$$mode $(LAYOUT) flow/pcc/views_sdc.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
-	done
-	$(LAYOUT) flow/pcc/views_check.tcl > $(LOGS)/views_check.log 2>&1 || { tail -20 $(LOGS)/views_check.log; exit 1; }
-	grep "^views:" $(LOGS)/views.log $(LOGS)/views_check.log
 	for mode in func listen shift; do for corner in SS TT FF; do \
-	  PCC_MODE=$$mode PCC_CORNER=$$corner $(TIMER) flow/pcc/views_check_timing.tcl > $(LOGS)/views_check_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_check_$${mode}_$$corner.log; exit 1; }; \
-	  grep "^views:" $(LOGS)/views_check_$${mode}_$$corner.log; \
+	  PCC_MODE=$$mode PCC_CORNER=$$corner $(VIEWS_OPENROAD) flow/pcc/views_sdc.tcl > $(RELEASE_BUILD)/logs/views_sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(RELEASE_BUILD)/logs/views_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(LAYOUT) flow/pcc/views_check.tcl > $(RELEASE_BUILD)/logs/views_check.log 2>&1 || { tail -20 $(RELEASE_BUILD)/logs/views_check.log; exit 1; }
+	grep "^views:" $(RELEASE_BUILD)/logs/views.log $(RELEASE_BUILD)/logs/views_check.log
+	for mode in func listen shift; do for corner in SS TT FF; do \
+	  PCC_MODE=$$mode PCC_CORNER=$$corner $(TIMER) flow/pcc/views_check_timing.tcl > $(RELEASE_BUILD)/logs/views_check_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(RELEASE_BUILD)/logs/views_check_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^views:" $(RELEASE_BUILD)/logs/views_check_$${mode}_$$corner.log; \
 	done; done
 
 # per-mode and per-corner timing of a stage, one session each (STAGE=8_route)
@@ -121,8 +129,8 @@ timing: $(BUILD)/$(STAGE).odb
 	done; done
 
 pictures: doc/pcc_layout.png
-doc/pcc_layout.png: $(BUILD)/eco.gds flow/pcc/layout_picture.tcl
-	PICTURE=$@ PICTURE_DEF=$(BUILD)/eco.def QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/pcc/layout_picture.tcl
+doc/pcc_layout.png: $(RELEASE_BUILD)/eco.gds flow/pcc/layout_picture.tcl
+	PICTURE=$@ PICTURE_DEF=$(RELEASE_BUILD)/eco.def QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/pcc/layout_picture.tcl
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 
@@ -137,8 +145,10 @@ modes: $(BUILD)/5_place.odb
 	  grep "^$$mode:" $(LOGS)/modes_$$mode.log; \
 	done
 
-check-floorplan: $(BUILD)/5_place.def
-	START_DEF=$(BUILD)/2_scan.def PLACED_DEF=$(BUILD)/5_place.def SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+FLOORPLAN_DEF ?= $(BUILD)/5_place.def
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+check-floorplan: $(FLOORPLAN_DEF)
+	START_DEF=$(BUILD)/2_scan.def PLACED_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
 	  openroad -exit -no_splash flow/pcc/check_floorplan.tcl
 
 picture: $(BUILD)/5_place.def
@@ -159,11 +169,18 @@ model-test:
 function:
 	signoff run signoff/$(BLOCK)_1_1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK).function
 
+# release 1.2's patched copy: lint and the function checks, the new bench cases included
+.PHONY: eco-function
+eco-function: eco-source
+	for lanes in 3 4 5; do $(LINT) +define+PCC_LANES=$$lanes $(ECO_RTL) $(KIT_CELLS) || exit 1; done
+	signoff run signoff/$(BLOCK)_1_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK)_1_2.function
+
 # continuous integration, up to detailed placement and without routing
 ci:
 	$(MAKE) lint
 	$(MAKE) model-test
 	$(MAKE) function
+	$(MAKE) eco-function
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
@@ -188,40 +205,48 @@ scan-flush: $(NETLIST) $(DFT)/cells.v
 	verilator --binary --timing -O1 -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  --x-initial unique --top-module scan_flush_tb --Mdir $(DFT)/flush tests/scan/flush_tb.sv $(NETLIST) $(DFT)/cells.v \
 	  $(KIT_VERILOG)/fakeram_256x64.v > $(DFT)/flush_build.log 2>&1 || { tail -20 $(DFT)/flush_build.log; false; }
-	$(DFT)/flush/Vscan_flush_tb +chains=$(BUILD)/scan_chains.txt +verilator+rand+reset+2 > $(DFT)/flush.log 2>&1; \
+	$(DFT)/flush/Vscan_flush_tb +chains=$(SCAN_CHAINS) +verilator+rand+reset+2 > $(DFT)/flush.log 2>&1; \
 	  status=$$?; grep "^flush:" $(DFT)/flush.log; exit $$status
 
 equiv: $(BUILD)/5_place.v
 	$(PROVE_NETLIST) $(BUILD)/5_place.v $(BUILD)/hints $(DFT)/equiv $(RTL)
 
+# release 1.2's routed netlist against the patched RTL, with the hints of its own synthesis
+.PHONY: eco-equiv
+eco-equiv: $(ECO_BUILD)/eco.odb
+	$(PROVE_NETLIST) $(ECO_BUILD)/eco.v $(ECO_BUILD)/hints $(DFT)/eco_equiv $(ECO_RTL)
+
+XCHECK_SOURCES ?= $(RTL) $(KIT_CELLS) tb/xcheck_pcc.sv
 xcheck:
 	@mkdir -p $(DFT)
-	$(SIMULATE_FOUR_STATE) xcheck_pcc $(RTL) $(KIT_CELLS) tb/xcheck_pcc.sv > $(DFT)/xcheck.log 2>&1; \
+	$(SIMULATE_FOUR_STATE) xcheck_pcc $(XCHECK_SOURCES) > $(DFT)/xcheck.log 2>&1; \
 	  status=$$?; grep "xcheck:" $(DFT)/xcheck.log | head -20; exit $$status
 
 # the project's own measures on the routed layout: clk_core insertion and skew in func and listen at
 # each corner (on sign-off's parasitics), utilization at the start and the end, and the SLVT share
 .PHONY: measures
-measures: $(BUILD)/eco.def
+measures: export PCC_BUILD := $(RELEASE_BUILD)
+measures: $(RELEASE_BUILD)/eco.def
 	for mode in func listen; do for corner in SS TT FF; do \
-	  PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/check_clock.tcl > $(LOGS)/clock_$${mode}_$$corner.log 2>&1 \
-	    || { tail -3 $(LOGS)/clock_$${mode}_$$corner.log; exit 1; }; \
-	  grep "sinks" $(LOGS)/clock_$${mode}_$$corner.log; \
+	  PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/check_clock.tcl > $(RELEASE_BUILD)/logs/clock_$${mode}_$$corner.log 2>&1 \
+	    || { tail -3 $(RELEASE_BUILD)/logs/clock_$${mode}_$$corner.log; exit 1; }; \
+	  grep "sinks" $(RELEASE_BUILD)/logs/clock_$${mode}_$$corner.log; \
 	done; done
-	for def in $(BUILD)/2_scan.def $(BUILD)/eco.def; do \
-	  PCC_DEF=$$def $(LAYOUT) flow/pcc/report_cells.tcl > $(LOGS)/cells_$$(basename $$def .def).log 2>&1 \
-	    || { tail -3 $(LOGS)/cells_$$(basename $$def .def).log; exit 1; }; \
-	  grep "utilization" $(LOGS)/cells_$$(basename $$def .def).log; \
+	for def in $(BUILD)/2_scan.def $(RELEASE_BUILD)/eco.def; do \
+	  PCC_DEF=$$def $(LAYOUT) flow/pcc/report_cells.tcl > $(RELEASE_BUILD)/logs/cells_$$(basename $$def .def).log 2>&1 \
+	    || { tail -3 $(RELEASE_BUILD)/logs/cells_$$(basename $$def .def).log; exit 1; }; \
+	  grep "utilization" $(RELEASE_BUILD)/logs/cells_$$(basename $$def .def).log; \
 	done
 
 # narrowest clk_core high and low phase at the selector output and over its sinks, in func and
 # listen at each corner on sign-off's parasitics; every pair runs, and a selector phase under
 # 470 ps fails the target
 .PHONY: phase
-phase: $(BUILD)/eco.def
+phase: export PCC_BUILD := $(RELEASE_BUILD)
+phase: $(RELEASE_BUILD)/eco.def
 	status=0; \
 	for mode in func listen; do for corner in SS TT FF; do \
-	  log=$(LOGS)/phase_$${mode}_$$corner.log; \
+	  log=$(RELEASE_BUILD)/logs/phase_$${mode}_$$corner.log; \
 	  PCC_MODE=$$mode PCC_CORNER=$$corner $(LAYOUT) flow/pcc/check_phase.tcl > $$log 2>&1 || status=1; \
 	  grep "^$$mode $$corner: selector\|ERROR" $$log || tail -3 $$log; \
 	done; done; \
@@ -229,7 +254,7 @@ phase: $(BUILD)/eco.def
 
 # mode switches on the routed netlist under traffic: every clk_core phase at the selector's OR3 and a
 # decision after the last switch; four threads
-ROUTED := $(firstword $(wildcard $(BUILD)/eco.v) $(BUILD)/final.v)
+ROUTED := $(RELEASE_BUILD)/eco.v
 .PHONY: mode-switch
 mode-switch: $(ROUTED) $(DFT)/cells.v
 	tclsh tests/mode_switch/run.tcl $(ROUTED) $(DFT)/cells.v tests/models/fakeram_256x64.v build/modesw 4
@@ -239,12 +264,12 @@ mode-switch: $(ROUTED) $(DFT)/cells.v
 POWER_RUNS ?= build/signoff/$(BLOCK) build/signoff/$(BLOCK)_listen
 .PHONY: power-units
 power-units:
-	@mkdir -p $(BUILD)/reports $(LOGS)
+	@mkdir -p $(RELEASE_BUILD)/reports $(RELEASE_BUILD)/logs
 	for run in $(POWER_RUNS); do \
 	  name=$$(basename $$run); \
-	  PCC_POWER_RUN=$$run PCC_POWER_TABLE=$(BUILD)/reports/power_$$name.tsv openroad -no_init -no_splash -threads $(THREADS) \
-	    -exit flow/pcc/power_units.tcl > $(LOGS)/power_$$name.log 2>&1 || { tail -3 $(LOGS)/power_$$name.log; exit 1; }; \
-	  grep -A12 "^clock network" $(LOGS)/power_$$name.log; \
+	  PCC_POWER_RUN=$$run PCC_POWER_TABLE=$(RELEASE_BUILD)/reports/power_$$name.tsv openroad -no_init -no_splash -threads $(THREADS) \
+	    -exit flow/pcc/power_units.tcl > $(RELEASE_BUILD)/logs/power_$$name.log 2>&1 || { tail -3 $(RELEASE_BUILD)/logs/power_$$name.log; exit 1; }; \
+	  grep -A12 "^clock network" $(RELEASE_BUILD)/logs/power_$$name.log; \
 	done
 
 # release 1.2: the locked RTL and bench with the patches of eco/ applied, in a copy; ECO_PATCHES=eco/bench_1_2.patch
@@ -266,13 +291,52 @@ $(ECO_SOURCE)/design.json: design.json $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)
 	  d["files"] = [moved(p) for p in d["files"]]; d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
 	  json.dump(d, open(copy + "/design.json", "w"), indent=2)' $(ECO_SOURCE)
 
-# every level from the RTL to the routed, filled and streamed layout, ECO included, then the whole
-# sign-off, listen-mode power and the project's own scripts; each runs, and the target fails if any
-# failed
-signoff: eco views
+# the patched RTL synthesized by the same script, then the functional ECO on release 1.1's ECO database
+$(ECO_BUILD)/synth.md5: FORCE | $(ECO_SOURCE)/design.json
+	@mkdir -p $(ECO_BUILD)/logs
+	@md5sum $(ECO_RTL) tools/synth.tcl tools/tools.mk $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.md5
+	$(SYNTHESIZE) $(ECO_BUILD) $(ECO_RTL) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; false; }
+
+# The base is release 1.1's ECO database as this checkout rebuilds it. Its DEF must have the MD5 that release 1.1's
+# release run gave (runs, R12), so the ECO never starts from another layout.
+BASE_ECO_MD5 := 5ce7d019ff09852a4c3c253d0d85eb34
+
+$(ECO_BUILD)/eco.md5: FORCE | $(ECO_BUILD)/synth.v $(BUILD)/eco.odb
+	@md5sum $(ECO_BUILD)/synth.v $(BUILD)/eco.def $(FLOW) flow/pcc/eco_1_2_cone.tcl flow/pcc/eco_1_2.tcl $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.md5
+	@echo "$(BASE_ECO_MD5)  $(BUILD)/eco.def" | md5sum --check --quiet \
+	  || { echo "eco: $(BUILD)/eco.def is not the ECO DEF of release 1.1 (MD5 $(BASE_ECO_MD5))"; false; }
+	PCC_ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/pcc/eco_1_2_cone.tcl > $(ECO_BUILD)/logs/eco_cone.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/eco_cone.log; false; }
+	PCC_ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/pcc/eco_1_2.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco.log; false; }
+	@grep "^eco:" $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(ECO_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(ECO_BUILD)
+
+$(ECO_BUILD)/eco.gds: $(ECO_BUILD)/eco.odb $(ECO_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(ECO_BUILD)/eco.def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_gds.log; false; }
+
+.PHONY: eco-1-2
+eco-1-2: $(ECO_BUILD)/eco.gds
+
+# every level from the RTL to release 1.1's routed, filled and streamed layout, release 1.2's functional ECO on it
+# and the views, then the ECO's whole sign-off with its figures recorded, listen-mode power and the project's own
+# scripts on the patched layout; each runs, and the target fails if any failed
+signoff: eco-1-2 views
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(BLOCK)_1_2.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/$(BLOCK)_listen.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
-	for target in power-units measures phase check-floorplan xcheck mode-switch; do $(MAKE) $$target || status=1; done; \
-	$(MAKE) scan-flush NETLIST=$(BUILD)/eco.v || status=1; \
+	for target in power-units measures phase mode-switch eco-equiv; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) xcheck XCHECK_SOURCES="$(ECO_RTL) $(KIT_CELLS) $(ECO_SOURCE)/tb/xcheck_pcc.sv" || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/eco.def SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || status=1; \
+	$(MAKE) scan-flush NETLIST=$(ECO_BUILD)/eco.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || status=1; \
 	exit $$status

@@ -50,18 +50,20 @@ sign-off checks.
        ``pcc_listen_FF.lib``
      - func, listen
      - SS, TT, FF
-     - Liberty by the layout tool's timing-model writer from the layout's own extraction, one mode and corner a
-       session, with the ports' driving cell left out
+     - Liberty by the layout tool's timing-model writer on the parasitics below, one mode and corner a session,
+       with the ports' driving cell left out
    * - Parasitics
      - ``pcc_SS.spef``, ``pcc_TT.spef``, ``pcc_FF.spef``
      - all
      - SS, TT, FF
-     - SPEF by the layout tool's extractor with the kit's one set of RC rules
+     - SPEF by OpenROAD's extractor from the ECO database's DEF, as the sign-off extracts, with the kit's one set
+       of RC rules and the platform's via resistances
    * - Constraints
-     - ``pcc_func.sdc``, ``pcc_listen.sdc``, ``pcc_shift.sdc``
+     - ``pcc_func_SS.sdc`` and the like, one for each of func, listen and shift at each of SS, TT and FF
      - one each
-     - all
-     - SDC written by the layout tool after it read the project's constraints, with every value resolved
+     - one each
+     - SDC written by OpenROAD after it read the project's constraints on the layout with the corner's cells and
+       the parasitics above, with every value resolved, one mode and corner a session
 
 The abstract holds the outline, the signal pins, the M7 supply straps as the VDD and VSS pins, and obstructions over
 the whole outline on every metal the block uses, M1 to M7. The PLL keep-out is covered by these obstructions like the
@@ -70,10 +72,36 @@ rest of the outline.
 After writing the views, ``make views`` reads every view but the GDS back and fails on any fault. The GDS is a copy of
 the layout that the sign-off checks. The layout tool compares the abstract with the layout and reads the abstract and
 both netlists as an integrator would (flow/pcc/views_check.tcl). The timer reads the routed netlist with the
-parasitics of each corner, the constraints of each mode and each timing model (flow/pcc/views_check_timing.tcl).
+parasitics of each corner, the constraints of each mode and corner and each timing model
+(flow/pcc/views_check_timing.tcl).
 
 The kit's RC rules hold a single model, so the extractor uses the same rules at every corner and the three SPEF files
 hold the same wire parasitics. The corners of the timing models differ in their cells only.
+
+The parasitics and the constraints are made as the sign-off makes its own, so the timer's read-back of the views gives
+the sign-off's worst slacks. In |run| the two agree to 0.1 ps in every mode and corner. Another extraction of the
+layout gives other wire loads: with the layout tool's own extractor, the read-back gave 7.5 ps less setup slack than
+the sign-off in func at SS.
+
+.. list-table:: Worst slack of the views' read-back and of the sign-off, |run|
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - func
+     - SS, TT, FF
+     - +30.2, +285.6, +368.7
+     - +29.2, +19.5, +12.1
+   * - listen
+     - SS, TT, FF
+     - +95.0, +392.1, +552.4
+     - +29.2, +19.5, +12.1
+   * - shift
+     - SS, TT, FF
+     - +689.8, +767.5, +808.8
+     - +29.2, +19.5, +12.1
 
 The timing models refer every arc to the block's clock ports, so the block's clock insertion delay is part of each
 arc. The ports' driving cell was left out of the models because it would be counted into every arc. The chip's own
@@ -87,7 +115,8 @@ far as they can be expressed without these exceptions. The reset bounds are give
 among them.
 
 The constraints stand alone. They source no other file, and each port delay names the register clock pin that it
-refers to, chosen nearest the mean clock arrival at all three corners. They keep the BUFx2_ASAP7_75t_R driver on
+refers to, chosen nearest the mean clock arrival at the file's corner as the sign-off chooses it. The pin can
+therefore differ between the corners of one mode. They keep the BUFx2_ASAP7_75t_R driver on
 every input and the 10 fF load on every output that the sign-off used. Shift has no timing model and is timed from
 the netlist, the parasitics and the shift constraints.
 

@@ -5,12 +5,6 @@ file mkdir $views
 read_libraries TT
 read_db $build/eco.odb
 
-# parasitics; the kit's rules hold a single model, so the three corners get the same extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {SS TT FF} {
-  write_spef $views/pcc_$corner.spef
-}
-
 # taps and decaps connect to nothing but the supplies, so the netlist for chip-level lvs keeps the
 # supply connections as well as the physical cells
 write_verilog -include_pwr_gnd $views/pcc_lvs.v

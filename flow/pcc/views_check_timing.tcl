@@ -17,7 +17,8 @@ foreach lib [corner_libraries $corner] {
 read_verilog $views/pcc.v
 link_design pcc
 
-# parasitics: every net with a load annotated; outputs left open have no wire and no load
+# parasitics: every net with a load annotated; outputs left open and inputs left unread have no
+# wire and no load
 read_spef $views/pcc_$corner.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -29,8 +30,22 @@ foreach line [split [string trim $annotation] \n] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     fail "report_parasitic_annotation: unparsed line '$line'"
   }
-  set net [[get_pins $name] net]
-  if {$section ne "" || ($net ne "NULL" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1)} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+      fail "report_parasitic_annotation: $name is neither a pin nor a port"
+    }
+    set pin [sta::get_port_pin $port]
+  }
+  set connected 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    $pins next
+    incr connected
+  }
+  $pins finish
+  if {$section ne "" || $connected > 1} {
     lappend missing $name
   }
 }
@@ -38,24 +53,25 @@ if {[llength $missing]} {
   fail "$views/pcc_$corner.spef leaves [llength $missing] loaded drivers unannotated, such as [lrange $missing 0 3]"
 }
 
-# constraints: nothing sourced, since an integrator has neither the helper that the project's
-# constraints source nor its folder; read without a warning
-set file [open $views/pcc_$mode.sdc]
+# constraints of the mode and corner: nothing sourced, since an integrator has neither the helper
+# that the project's constraints source nor its folder; read without a warning
+set sdc $views/pcc_${mode}_$corner.sdc
+set file [open $sdc]
 set text [read $file]
 close $file
 if {[regexp -line {^\s*source\M.*$} $text line] || [regexp -line {^.*/opt/.*$} $text line]} {
-  fail "$views/pcc_$mode.sdc does not stand alone: $line"
+  fail "$sdc does not stand alone: $line"
 }
 sta::redirect_string_begin
-read_sdc $views/pcc_$mode.sdc
+read_sdc $sdc
 set log [sta::redirect_string_end]
 if {[regexp -line {^.*(?:Warning|Error).*$} $log line]} {
-  fail "$views/pcc_$mode.sdc: $line"
+  fail "$sdc: $line"
 }
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 if {abs($setup) > 1e6 || abs($hold) > 1e6} {
-  fail "$views/pcc_$mode.sdc constrains no path"
+  fail "$sdc constrains no path"
 }
 puts [format "views: %s at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner \
   [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
