@@ -211,6 +211,11 @@ scan-flush: $(NETLIST) $(DFT)/cells.v
 equiv: $(BUILD)/5_place.v
 	$(PROVE_NETLIST) $(BUILD)/5_place.v $(BUILD)/hints $(DFT)/equiv $(RTL)
 
+# the four-state check on the patched RTL
+.PHONY: eco-xcheck
+eco-xcheck: eco-source
+	$(MAKE) xcheck XCHECK_SOURCES="$(ECO_RTL) $(KIT_CELLS) $(ECO_SOURCE)/tb/xcheck_pcc.sv"
+
 # release 1.2's routed netlist against the patched RTL, with the hints of its own synthesis
 .PHONY: eco-equiv
 eco-equiv: $(ECO_BUILD)/eco.odb
@@ -335,8 +340,7 @@ signoff: eco-1-2 views
 	status=0; \
 	signoff run signoff/$(BLOCK)_1_2.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/$(BLOCK)_listen.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
-	for target in power-units measures phase mode-switch eco-equiv; do $(MAKE) $$target || status=1; done; \
-	$(MAKE) xcheck XCHECK_SOURCES="$(ECO_RTL) $(KIT_CELLS) $(ECO_SOURCE)/tb/xcheck_pcc.sv" || status=1; \
+	for target in power-units measures phase mode-switch eco-equiv eco-xcheck; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/eco.def SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) scan-flush NETLIST=$(ECO_BUILD)/eco.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || status=1; \
 	exit $$status

@@ -289,3 +289,63 @@ the signed-off block or leave its figures untrue. The plan was changed as stated
      - The selector, its duty-balance AND3, the tree's first buffer after the OR3 and the clk_pll trunk ahead of
        the selector keep release 1.0's cells and places; tree changes stay below them.
      - make phase at SS, TT and FF after every change to the clock tree
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan to find why a short core reset can raise a sweep event, fix it and build the fix into release 1.1's layout as
+a functional ECO was reviewed against the requirements, this specification, the reset and crossing RTL, the Makefile,
+the clock, scan and ECO scripts, the sign-off configuration and the release 1.1 run, for ways in which the job would
+fail or leave a figure untrue. The plan was changed as stated, and each row names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bench already has twelve runs, the most that the sign-off takes, within 40 s, so new runs fail the design
+       check. The failing window is narrow (the result toggle high after an odd number of sweeps, both edges of the
+       pulse between two clk_reg edges, while a pulse just under two clk_reg cycles never fails), so a misplaced
+       case passes on release 1.1 and the fault would be released as a change of the specification. One expected
+       outcome for all three resets is wrong for ``rst_reg_n`` and ``rst_adc_n``.
+     - high
+     - The new cases go into the existing reset runs, aimed at that window, and each reset's cases assert that
+       reset's own row of the reset table, in under 40 s for all runs.
+     - the patched bench on release 1.1's RTL, which fails, and on the patched RTL, which passes (R13)
+   * - E2
+     - Editing the RTL and the bench in place, and rebuilding the base from an old commit, goes against the ECO rule
+       of the requirements and needs the repository's history; a home-made comparison of DEF files with its own
+       trial would be an own sign-off checker.
+     - high
+     - The RTL, design.json and the bench stay as released; make rebuilds the base from this checkout and checks
+       its MD5; RTL and bench changes are patches in eco/ applied to a copy; the ECO has a sign-off configuration of
+       its own (signoff/pcc_1_2.toml) with a frozen table and goals on its figures.
+     - ``signoff lock``; the frozen check and goals of signoff/pcc_1_2.toml (R14)
+   * - E3
+     - The flow's timing ECO rounds work over the whole block (repair, detailed placement, refill of the whole die),
+       so hold buffers on new paths would move and resize base cells and every attempt would fail the frozen
+       placement.
+     - high
+     - Base cells are locked around detailed placement, fill comes out only around the new cells, hold buffers go on
+       the new paths by name, and what the ECO removes or adds beyond its gates is listed under except.
+     - the frozen check, cells_moved 0 (R14)
+   * - E4
+     - A new synchronizer stitched into the nearest chain makes it 1,845 flops long against 1,843, and a clk_reg flop
+       among clk_core flops adds a domain change that fails hold in shift; the floorplan check and the scan flush
+       read the base's files and would not see it.
+     - high
+     - New flops are non-scan like the reset synchronizers, or join the tail of a chain of their own domain with the
+       lengths within one; both checks run on the patched layout and its chain list.
+     - make check-floorplan and make scan-flush on the patched layout (R14)
+   * - E5
+     - The sign-off's equiv and gatesim take the base's netlist of release 1.1's RTL, so the ECO would fail equiv and
+       run the new cases on the old logic; make equiv reads the base's placed netlist.
+     - high
+     - The ECO configuration names the patched design and the patched RTL resynthesized as its synthesis netlist;
+       make eco-equiv proves the patched netlist equal to the patched RTL.
+     - sign-off equiv, rtl and gatesim of signoff/pcc_1_2.toml; make eco-equiv (R14)

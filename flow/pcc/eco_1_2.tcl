@@ -1,12 +1,22 @@
 source flow/pcc/setup.tcl
 
-# release 1.2: the changed registers' next-state logic of the patched netlist, copied into release
-# 1.1's ECO database; the base keeps its placement, and only the nets whose pins change are routed again
+# release 1.2: the changed and new registers' logic of the patched netlist, copied into release 1.1's
+# ECO database; the base keeps its placement, and only the nets whose pins change are routed again
 set eco [expr {[info exists ::env(PCC_ECO_BUILD)] ? $::env(PCC_ECO_BUILD) : "build/pcc_1_2"}]
 load_stage eco {SS FF}
 read_modes
 source $eco/eco_cone.tcl
 file mkdir $eco/reports
+
+# A new register takes its clock from the leaf of a base register on the same ungated branch: the
+# FIFO's hold stage from the synchronizer that it extends, which sits beside the read side.
+set clock_sources {
+  u_fifo.u_rd_peer_hold.* u_clocks.u_rst_adc_core.stage2_q*
+}
+
+# hold floor of the new paths at FF in every mode, as the flow's own ECO aims
+set hold_floor 11.0
+set hold_buffer BUFx2_ASAP7_75t_R
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -35,6 +45,15 @@ proc loads {net} {
   return $count
 }
 
+proc find_base {pattern} {
+  global block
+  set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $pattern]
+  if {[llength $found] != 1} {
+    utl::error FLW 45 "eco: $pattern matches [llength $found] instances of the layout"
+  }
+  $block findInst [lindex $found 0]
+}
+
 set base_status [dict create]
 foreach inst [$block getInsts] {
   dict set base_status [$inst getName] [$inst getPlacementStatus]
@@ -42,9 +61,49 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# nets of the layout that feed the cones
-set nets [dict create]
+# new registers, clocked from their leaf, with a net on each output
+set added {}
 set touched {}
+set nets [dict create]
+foreach register $cone_registers {
+  lassign $register name master_name pins
+  if {[$block findInst $name] ne "NULL"} continue
+  set source ""
+  foreach {pattern base} $clock_sources {
+    if {[string match $pattern $name]} { set source [find_base $base] }
+  }
+  if {$source eq ""} {
+    utl::error FLW 46 "eco: no clock leaf is set for the new register $name"
+  }
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm CLK] connect [[$source findITerm CLK] getNet]
+  foreach pin $pins {
+    lassign $pin terminal net_name
+    if {[[$master findMTerm $terminal] getIoType] ne "OUTPUT"} continue
+    set net [odb::dbNet_create $block eco_1_2_net_[llength $added]_$terminal]
+    [$inst findITerm $terminal] connect $net
+    dict set nets $net_name $net
+    lappend touched $net
+  }
+  lappend touched [[$source findITerm CLK] getNet]
+  lappend added $inst
+}
+
+# loads that move from a base register's output to a new one
+foreach move $cone_moves {
+  lassign $move from to pin
+  set old [[$block findInst $from] findITerm $pin]
+  set new [[[$block findInst $to] findITerm $pin] getNet]
+  foreach iterm [[$old getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $new
+  }
+  lappend touched [$old getNet]
+}
+
+# nets of the layout that feed the cones
 foreach source $cone_sources {
   lassign $source name kind object pin
   if {$kind eq "port"} {
@@ -64,7 +123,6 @@ foreach source $cone_sources {
 
 # gates in the order of their inputs; a gate of the layout with the same cell on the same nets
 # serves again, any other is added
-set added {}
 set reused {}
 set cells $cone_cells
 while {[llength $cells]} {
@@ -75,8 +133,7 @@ while {[llength $cells]} {
     set inputs {}
     set output ""
     foreach pin $pins {
-      lassign $pin terminal net_name
-      if {[[$master findMTerm $terminal] getIoType] eq "OUTPUT"} {
+      if {[[$master findMTerm [lindex $pin 0]] getIoType] eq "OUTPUT"} {
         set output $pin
       } else {
         lappend inputs $pin
@@ -88,17 +145,18 @@ while {[llength $cells]} {
     }
 
     set twin NULL
-    set first [dict get $nets [lindex $inputs 0 1]]
-    foreach iterm [$first getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst getMaster] ne $master || [output_pin $inst] eq "NULL" || [[output_pin $inst] getNet] eq "NULL"} continue
-      set same 1
-      foreach pin $inputs {
-        if {[[$inst findITerm [lindex $pin 0]] getNet] ne [dict get $nets [lindex $pin 1]]} { set same 0 }
-      }
-      if {$same} {
-        set twin $inst
-        break
+    if {[llength $inputs]} {
+      foreach iterm [[dict get $nets [lindex $inputs 0 1]] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] ne $master || [output_pin $inst] eq "NULL" || [[output_pin $inst] getNet] eq "NULL"} continue
+        set same 1
+        foreach pin $inputs {
+          if {[[$inst findITerm [lindex $pin 0]] getNet] ne [dict get $nets [lindex $pin 1]]} { set same 0 }
+        }
+        if {$same} {
+          set twin $inst
+          break
+        }
       }
     }
     if {$twin ne "NULL"} {
@@ -126,15 +184,24 @@ while {[llength $cells]} {
   set cells $left
 }
 
-# the registers take their new cones; what drove them before goes if nothing else reads it
+# the registers' inputs take their new cones; what drove them before goes if nothing else reads it
 set dead {}
 foreach register $cone_registers {
-  lassign $register name pin net_name
-  set iterm [[$block findInst $name] findITerm $pin]
-  lappend dead [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [dict get $nets $net_name]
-  lappend touched [dict get $nets $net_name]
+  lassign $register name master_name pins
+  set inst [$block findInst $name]
+  foreach pin $pins {
+    lassign $pin terminal net_name
+    set iterm [$inst findITerm $terminal]
+    if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+    set net [dict get $nets $net_name]
+    if {[$iterm getNet] eq $net} continue
+    if {[$iterm getNet] ne "NULL"} {
+      lappend dead [$iterm getNet]
+      $iterm disconnect
+    }
+    $iterm connect $net
+    lappend touched $net
+  }
 }
 
 set removed {}
@@ -157,11 +224,13 @@ while {[llength $dead]} {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend dead [$iterm getNet] }
   }
   lappend removed "[$driver getName] [[$driver getMaster] getName]"
+  dict unset base_status [$driver getName]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
 }
 
-# each new gate at the middle of the cells it connects; fill comes out only around that place
+# new cells at the middle of the cells they connect, legalized with the base cells locked; fill comes
+# out only around those places and goes back after
 proc centre {inst} {
   set x 0
   set y 0
@@ -172,89 +241,162 @@ proc centre {inst} {
     foreach other [$net getITerms] {
       set peer [$other getInst]
       if {$peer eq $inst || [$peer getPlacementStatus] in {NONE UNPLACED}} continue
-      lassign [$other getAvgXY] found px py
-      if {!$found} {
-        set box [$peer getBBox]
-        set px [expr {([$box xMin] + [$box xMax]) / 2}]
-        set py [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
+      set box [$peer getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
       incr count
     }
   }
   list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-set windows {}
-foreach inst $added {
-  lassign [centre $inst] x y
-  $inst setLocation $x $y
-  $inst setOrient R0
-  $inst setPlacementStatus PLACED
-  set half [expr {[[$inst getMaster] getWidth] + round(2.0 * $dbu)}]
-  lappend windows [list [expr {$x - $half}] [expr {$y - 2 * $row_height}] [expr {$x + $half}] [expr {$y + 2 * $row_height}]]
-}
-
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $fillers} continue
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      dict unset base_status [$inst getName]
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
+proc place_new {insts} {
+  global block dbu row_height fillers base_status
+  set windows {}
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lassign [centre $inst] x y
+      $inst setLocation $x $y
+      $inst setOrient R0
+      $inst setPlacementStatus PLACED
+    }
+    set box [$inst getBBox]
+    set margin [expr {round(2.0 * $dbu)}]
+    lappend windows [list [expr {[$box xMin] - [$box getDX] - $margin}] [expr {[$box yMin] - 2 * $row_height}] \
+      [expr {[$box xMax] + [$box getDX] + $margin}] [expr {[$box yMax] + 2 * $row_height}]]
+  }
+  set taken 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fillers} continue
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        dict unset base_status [$inst getName]
+        odb::dbInst_destroy $inst
+        incr taken
+        break
+      }
     }
   }
+  dict for {name status} $base_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {name status} $base_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+  }
+  set before [llength [$block getInsts]]
+  filler_placement $fillers
+  puts "eco: $taken fill cells taken out, [expr {[llength [$block getInsts]] - $before}] put back"
+  global_connect
+  check_supply_pins
+  check_placement -verbose
 }
 
-# base cells are locked while the new ones are legalized, then set back as they were
-dict for {name status} $base_status {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+proc route_nets {nets} {
+  global eco
+  set names {}
+  foreach net [lsort -unique $nets] {
+    if {[catch {$net getName} name]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend names $name
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $eco/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  return $names
 }
-detailed_placement
-dict for {name status} $base_status {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} { $inst setPlacementStatus $status }
-}
-set before [llength [$block getInsts]]
-filler_placement $fillers
-set fill_added [expr {[llength [$block getInsts]] - $before}]
-global_connect
-check_supply_pins
-check_placement -verbose
 
-# only the nets whose pins changed are routed again
-set rerouted {}
-foreach net [lsort -unique $touched] {
-  if {[catch {$net getName} name]} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  lappend rerouted $name
+# the layout's own extraction; the technology lef gives the cuts no resistance
+proc extract {} {
+  global platform
+  set file [open $platform/setRC.tcl]
+  foreach {line layer resistance} [regexp -all -line -inline {^set_layer_rc -via (\S+) -resistance (\S+)} [read $file]] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000.0}]
+  }
+  close $file
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
-global_route -end_incremental
-detailed_route -output_drc $eco/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# register inputs that the new and moved nets reach through logic
+proc endpoints {nets} {
+  set pins {}
+  set seen {}
+  set pending $nets
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[catch {$net getName} name] || [dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {![string match ICG* [$master getName]]} {
+        set output [output_pin $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  lsort -unique $pins
+}
+
+place_new $added
+set rerouted [route_nets $touched]
+extract
+
+# hold on the new paths: a buffer before each register input under the floor, placed and routed
+# like the gates, until none is left
+set checked [endpoints [lsort -unique $touched]]
+set buffers {}
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach pin $checked {
+    set slack [get_property [get_pins $pin] slack_min]
+    if {$slack < $hold_floor} { lappend short [list $pin $slack] }
+  }
+  puts "eco: hold round $round, [llength $checked] register inputs on the new paths, [llength $short] under $hold_floor ps: $short"
+  if {![llength $short]} break
+  global_route -start_incremental
+  set inserted {}
+  foreach item $short {
+    set index [llength $buffers]
+    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins [lindex $item 0]] \
+      -buffer_name eco_1_2_hold_$index -net_name eco_1_2_hold_net_$index]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setPlacementStatus NONE
+    lappend inserted $inst
+    lappend buffers [$inst getName]
+  }
+  set nets {}
+  foreach inst $inserted {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
+    }
+  }
+  place_new $inserted
+  lappend added {*}$inserted
+  lappend rerouted {*}[route_nets $nets]
+  extract
+}
+if {[llength $short]} {
+  utl::error FLW 47 "eco: [llength $short] register inputs on the new paths still under $hold_floor ps of hold"
+}
 set faults [check_wiring]
 
-puts "eco: [llength $added] gates added: [lmap inst $added { list [$inst getName] [[$inst getMaster] getName] }]"
+puts "eco: [llength $added] cells added: [lmap inst $added { list [$inst getName] [[$inst getMaster] getName] }]"
 puts "eco: [llength $reused] gates of the layout serve again: $reused"
 puts "eco: [llength $removed] gates removed: $removed"
-puts "eco: $fill_removed fill cells taken out, $fill_added put back"
-puts "eco: [llength $rerouted] nets routed again: $rerouted"
+puts "eco: [llength $buffers] hold buffers: $buffers"
+puts "eco: [llength [lsort -unique $rerouted]] nets routed again: [lsort -unique $rerouted]"
 puts "eco: $faults wiring faults"
-
-# timing of every mode and corner on the layout's own extraction
-set file [open $platform/setRC.tcl]
-foreach {line layer resistance} [regexp -all -line -inline {^set_layer_rc -via (\S+) -resistance (\S+)} [read $file]] {
-  [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000.0}]
-}
-close $file
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-foreach register $cone_registers {
-  report_checks -to [get_pins [lindex $register 0]/[lindex $register 1]] -path_delay min_max -format end
+set slacks [lmap pin $checked { list $pin [get_property [get_pins $pin] slack_min] [get_property [get_pins $pin] slack_max] }]
+foreach item [lrange [lsort -real -index 1 $slacks] 0 9] {
+  puts [format "eco: %s hold %.1f ps, setup %.1f ps" {*}$item]
 }
 report_worst_slack -max
 report_worst_slack -min
