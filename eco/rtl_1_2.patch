@@ -1,3 +1,31 @@
+--- a/rtl/pcc_adc_fifo.sv
++++ b/rtl/pcc_adc_fifo.sv
+@@ -22,6 +22,7 @@
+   logic [3:0] wr_gray;
+   logic [3:0] rd_gray_in_wr;
+ 
++  logic       rd_peer_held_n;
+   logic       rd_clear_n;
+   logic [3:0] rd_bin;
+   logic [3:0] rd_bin_next;
+@@ -61,7 +62,16 @@
+   assign full = wr_gray == {~rd_gray_in_wr[3:2], rd_gray_in_wr[1:0]};
+ 
+   // read side
+-  assign rd_clear_n = rd_rst_n && rd_peer_rst_n;
++  // The write side clears its pointer at its first clock edge in reset, which after a short
++  // rst_adc_n pulse can come after the read side's view of that reset has ended. The read side
++  // stays clear for two more of its own edges, so it never takes the old pointer.
++  pcc_reset_sync u_rd_peer_hold (
++    .clk   (rd_clk),
++    .arst_n(rd_peer_rst_n),
++    .rst_n (rd_peer_held_n)
++  );
++
++  assign rd_clear_n = rd_rst_n && rd_peer_held_n;
+   assign rd_bin_next = rd_bin + 4'd1;
+ 
+   always_ff @(posedge rd_clk) begin
 --- a/rtl/pcc_regs.sv
 +++ b/rtl/pcc_regs.sv
 @@ -167,9 +167,12 @@
