@@ -286,7 +286,8 @@ ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/design.json
 
-$(ECO_SOURCE)/design.json: design.json $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)
+# copied again at every call, so that a change of ECO_PATCHES takes effect; what follows checks content
+$(ECO_SOURCE)/design.json: FORCE
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/

@@ -431,9 +431,11 @@ released on clk_adc, rst_core_n on the core clock, which runs from clk_adc durin
 clk_reg. The resets may be asserted and released in any order, and the block needs no sequence among them. clk_pll
 need not run for any reset.
 
-``rst_core_n`` must stay low for at least two clk_reg cycles, because a shorter pulse can raise a false sweep event.
-The testbench's shortest core reset holds it low for exactly two clk_reg cycles. No minimum pulse width is specified
-for ``rst_adc_n`` and ``rst_reg_n``.
+Each reset input must stay low for at least its minimum pulse: 0.10 ns for ``rst_adc_n``, 0.15 ns for ``rst_core_n``
+and 0.10 ns for ``rst_reg_n`` (Aalenian-PCC interface, section Resets, which gives their derivation from the kit's
+pulse-width limits). Any pulse at or above it, however it falls against the clocks, takes the block through that reset
+as the table below states. The testbench applies pulses of these minimums, of about one clk_core cycle and just under
+one clk_reg cycle, in mid-traffic at full rate and in listen mode.
 
 After all three resets the block is in listen mode with the registers at their reset values. A register request may
 be presented in the first cycle after rst_reg_n rises, and it is acknowledged once the register side is out of reset.
@@ -456,9 +458,11 @@ A reset of one domain alone does the following.
        selector returns to clk_adc, which keeps running through the reset, and STATUS.FULL_RATE reads 0.
      - The ingress drops ADC words during the reset. The register side keeps its contents and sends the whole
        configuration again once the core is out of reset. That switches the core back to full rate if CTRL.MODE is 1,
-       which needs clk_pll. The reset raises no decision or sweep event.
+       which needs clk_pll. The reset raises no decision or sweep event, and a sweep that completes in the last three
+       clk_reg cycles before it is not counted.
    * - ``rst_reg_n``
-     - Every register takes its reset value, and ``reg_ack`` and ``wake`` stay low.
+     - Every register takes its reset value at the first clk_reg edge after ``rst_reg_n`` falls, and from that edge
+       ``reg_ack`` and ``wake`` stay low.
      - The core receives the reset configuration once the register side is out of reset. It returns to listen mode
        through a normal switch, which needs clk_pll, and restarts its folds if FOLD changed. A decision or sweep that
        completes during the register reset is lost.

@@ -279,8 +279,27 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own clock domain, two edges after the
-reset input rises. ``rst_core_n`` must stay low for at least two clk_reg cycles, because a shorter pulse can raise a
-false sweep event. What a reset of one domain alone does:
+reset input rises. A reset input must stay low for at least its minimum pulse below, and any pulse at or above it takes
+the block through that reset as the table states. Each minimum is the kit's pulse-width limit on the reset
+synchronizers' pins at SS, with the pulse's shrink through the input buffer under 5% OCV, and at least 40% of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum pulse
+     - Limit at the worst pin, SS
+   * - ``rst_adc_n``
+     - 0.10 ns
+     - 70 ps (63 ps at the pin, 7 ps of shrink)
+   * - ``rst_core_n``
+     - 0.15 ns
+     - 107 ps (101 ps at the pin, 6 ps of shrink)
+   * - ``rst_reg_n``
+     - 0.10 ns
+     - 59 ps (52 ps at the pin, 7 ps of shrink)
+
+What a reset of one domain alone does:
 
 .. list-table::
    :header-rows: 1
@@ -297,9 +316,11 @@ false sweep event. What a reset of one domain alone does:
        returns to clk_adc, which keeps running through the reset.
      - Ingress drops ADC words during the reset. The register side keeps its contents, holds the core reset until the
        second clk_reg edge after ``rst_core_n`` rises, and then sends the whole configuration again, which switches the
-       core back to full rate if CTRL.MODE asks for it. No decision or sweep event is raised by the reset.
+       core back to full rate if CTRL.MODE asks for it. No decision or sweep event is raised by the reset, and a sweep
+       that completes in the last three clk_reg cycles before it is not counted.
    * - ``rst_reg_n``
-     - Every register takes its reset value; ``reg_ack`` stays low and ``wake`` low.
+     - Every register takes its reset value at the first clk_reg edge after ``rst_reg_n`` falls, and from that edge
+       ``reg_ack`` and ``wake`` stay low until the register side is out of reset.
      - The core receives the reset configuration once the register side is out of reset, so it returns to listen mode
        through a normal switch and restarts its folds if FOLD changed. A decision or sweep that completes during the
        register reset is lost.

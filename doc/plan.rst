@@ -539,6 +539,25 @@ side's pointer. Each side's reset also reaches the receiving side of every toggl
 sender's toggle without raising an event while either side is in reset. The register side sends the whole configuration
 after its own reset and after each core reset, once both are out of reset.
 
+A sending side clears its pointer or toggle at the first edge of its own clock in reset, while the receiving side's
+view of that reset ends two edges of the receiving clock after the reset input rises. For a pulse shorter than a
+cycle of the sending clock, the clear can therefore reach the receiver after its view has ended, so each receiver
+must cover the sender's first edge in reset:
+
+- The register side's result synchronizer is held at the toggle's reset value, 0, while it sees the core reset. A
+  core reset clears the toggle within a clk_core cycle, so the first value that the synchronizer takes after the
+  reset is already 0, and the change is never counted as a sweep.
+- The FIFO's read side stays clear for two more clk_core edges after its view of ``rst_adc_n`` ends (four in all,
+  3.8 ns at full rate), against the 2.0 ns in which the write side clears its pointer, so the read side never takes
+  the old write pointer.
+- The write side's view of ``rst_core_n`` lasts two clk_adc cycles, which covers the read side's first clk_core edge.
+- The core's view of ``rst_reg_n`` can end before the register side's first clk_reg edge in reset, so a short
+  register reset can make the core take the configuration that it was last sent once more, which changes nothing.
+
+Release 1.1 lacked the first two (R13). With them, any reset pulse that the synchronizers see takes the block through
+the reset as the interface specification states, and the minimum pulses there come from the kit's pulse-width limits
+alone.
+
 Floorplan
 ---------
 
@@ -564,3 +583,34 @@ wires. Its static drop depends on where the chip grid feeds it. The sign-off fee
 horizontal M8 straps every 20 um crosses it (40 points a net), and the integration notes require that grid. The M7
 and M5 straps carry the current vertically between the M8 straps, so the pitch of the chip grid sets most of the drop:
 with M8 straps every 40 um the drop is 3.49%, over the 3% limit.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 is release 1.1's routed layout with the two reset fixes above, built as a functional ECO. The RTL, the
+testbench and release 1.1's flow stay as released, so make rebuilds release 1.1's database from this checkout, and the
+ECO stage starts only if the rebuilt ECO DEF has the MD5 of release 1.1's release run. The RTL and bench changes are
+patches in eco/, which make applies to a copy. The patched RTL is synthesized by the same script, and the ECO copies
+the next-state and reset logic of the changed and added registers from that netlist into the base database, by the
+registers' names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Registers
+     - Logic
+   * - register side's result synchronizer held during the core reset
+     - ``u_regs.u_held_sync`` stage 1 and 2
+     - an AND of the toggle and the core reset before stage 1, a NOR of stage 1 and the core reset before stage 2
+   * - FIFO read side's reset held two more edges
+     - ``u_fifo.u_rd_peer_hold`` stage 1 and 2 (new)
+     - two reset-synchronizer flops with their tie and inverters, between the core side's view of ``rst_adc_n`` and
+       the read side's clear
+
+The planned size of the patch is at most 12 cells added (the gates of both changes, the two flops and up to two hold
+buffers), 6 cells removed, 24 nets routed again, and no base cell moved or resized. The new flops are reset
+synchronizer flops without a scan twin, so the scan chains do not change; they take their clock from the leaf of the
+synchronizer that they extend. The selector, its AND3, the tree's first buffer and the clk_pll trunk keep their cells
+and places. signoff/pcc_1_2.toml signs the ECO off with the block's limits, a frozen table that starts at release
+1.1's ECO DEF, and goals on the frozen figures.
