@@ -188,3 +188,39 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0 router, 0 deck markers in 19 draws
      - 57,263 cells
+   * - short reset pulses, new bench on release 1.1's RTL
+     - R13
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - functional ECO, register side's fix only
+     - R14
+     - sign-off
+     - +30.2 ps
+     - 0
+     - +12.1 ps
+     -
+     - 0 router, 0 deck markers
+     - 57,263 cells
+   * - functional ECO with the FIFO's fix
+     - R14
+     - sign-off without the function checks
+     - +30.2 ps
+     - 0
+     - +12.1 ps
+     -
+     - 0 router, 0 deck markers
+     - 57,268 cells
+   * - release run at d3548b6 (release 1.2)
+     - R14
+     - sign-off
+     - +30.2 ps
+     - 0
+     - +12.1 ps
+     -
+     - 0 router, 0 deck markers in 19 draws
+     - 57,268 cells

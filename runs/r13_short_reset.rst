@@ -107,11 +107,19 @@ layout; the ECO changes no net between a reset port and its synchronizers.
 Runs on the patched RTL
 -----------------------
 
-With both patches (``make eco-source``), ``signoff run signoff/pcc_1_2.toml --only design,bench,coverage`` passed all
-12 runs in 21.2 s of simulation (17.2 s at release 1.1), with 100% of lines and 99.7% of branches. The three reset runs
+With both patches (``make eco-source``), ``signoff run signoff/pcc_1_2.toml --only design,bench,coverage -j 6``
+passed all 12 runs in 20.7 s of simulation (17.2 s at release 1.1), with 100% of lines and 99.7% of branches. The three reset runs
 check 59, 120 and 54 items, against 19, 31 and 26 at release 1.1.
 
-MUTANTS
+``signoff run signoff/pcc_1_2.toml --only mutants -j 4`` on the patched RTL caught 28 of 30 mutants over all modules
+and 14 of 20 in control logic, with one more proved equivalent, against bars of 26 and 14; the survivors are release
+1.1's (6, 19, 94, 97, 99, 102, 103, 108). Survivor 19 was traced in simulation this time: it flips bit 2 of lane 0's
+held offset in the CFAR in every cycle that does not load it, and in all twelve runs the merge reads that offset in
+the cycle after it is loaded, before the first flip (1,638 reads, none different). Survivor 94 now names lane 2, which
+is idle in the last group of each PRF at three lanes; with its flag stuck at the all-ones start the CFAR merges an
+idle lane's zero sum and count, which gives a ratio of 0 and the same results in value and time. Neither survivor
+changes what the interface specification fixes at the ports, so no case was added for them; tb/README.rst gives the
+reason for each survivor. The control figure stays at its bar.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +138,7 @@ MUTANTS
      - 12 of 12
    * - bench simulation time
      - 17.2 s (old bench)
-     - 21.2 s
+     - 20.7 s
    * - specified minimum pulse of ``rst_core_n``
      - two clk_reg cycles (20 ns)
      - 0.15 ns

@@ -6,7 +6,7 @@ pcc,bench_latency_worst_specified_symbols,54.2
 pcc,bench_latency_worst_symbols,52.7
 pcc,bench_listen_sweep_cycles,12728
 pcc,bench_sweep_cycles,25392
-pcc,cell_area_um2,10321.1
+pcc,cell_area_um2,10322
 pcc,core_area_um2,29683.1
 pcc,die_area_um2,31867.9
 pcc,excepted_endpoints,970
@@ -15,9 +15,9 @@ pcc,hold_slack_ns,0.012069
 pcc,listen_sweep_cycles_at_128,9546
 pcc,max_delays_ns,12.946
 pcc,period_ns,0.943
-pcc,power_mw,58.648
+pcc,power_mw,58.6515
 pcc,setup_slack_ns,0.030204
 pcc,sweep_cycles_at_128,19044
-pcc,synth_cells,51181
-pcc,timed_endpoints,105949
-pcc,wire_length_um,501098
+pcc,synth_cells,51179
+pcc,timed_endpoints,105958
+pcc,wire_length_um,501124
