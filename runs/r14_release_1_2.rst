@@ -134,7 +134,17 @@ Verdict lines of the sign-off (signoff/pcc_1_2.toml, ``--record``):
 signoff/pending is empty. The goals include the five on the frozen figures and the outline and sweep goals of the
 locked limits.
 
-RELEASE_BARS
+On the same layout in the clone (commit d3548b6, with the runs/signoff.csv that the release run wrote), the release
+bars ran with ``signoff run signoff/pcc_1_2.toml --release -j 8`` and an output folder of their own, beside the own
+scripts of the release run, in 42 minutes 55 seconds. They compared the lock and the recorded figures and ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS pcc: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Before and after
 ----------------

@@ -19,7 +19,7 @@ and the runs in [runs/](runs/).
 |---|---|---|---|---|
 | 1.0 | d62d43d | `make signoff` on a fresh clone of d62d43d, R09; documents up to f42d979 | SIGNOFF PASS (27 passed; lock compared by the release bars at 87f3c77, 29 passed) | first release |
 | 1.1 | fd3a95f | `make signoff` on a fresh clone of fd3a95f, R12 | SIGNOFF PASS (28 passed, lock compared); release bars on its layout, 29 passed | listen-mode power 37% lower: load enables in the correlator cells and clock gates from the registers' enables (R10, R11) |
-| 1.2 | d3548b6 | `make signoff` on a fresh clone of d3548b6, R14 | RELVERDICT | a reset pulse of the specified minimum (0.10 to 0.15 ns, from the kit) or longer takes the block through its specified reset at any phase of the clocks, built as a functional ECO on release 1.1's layout (R13, R14) |
+| 1.2 | d3548b6 | `make signoff` on a fresh clone of d3548b6, R14 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | a reset pulse of the specified minimum (0.10 to 0.15 ns, from the kit) or longer takes the block through its specified reset at any phase of the clocks, built as a functional ECO on release 1.1's layout (R13, R14) |
 
 Release 1.2 is the current release. Its layout and every figure below come from its release run: `make signoff
 THREADS=8` on a fresh clone of commit d3548b6 with an empty `build/` and an empty home folder (runs/r14_release_1_2.rst).
