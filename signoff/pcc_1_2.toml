@@ -1,4 +1,4 @@
-include = ["signoff/pcc.toml"]
+include = ["signoff/pcc.toml", "signoff/feed/pcc_1_2_20um.toml"]
 name = "pcc"
 
 # release 1.2: the patches of eco/ on a copy of the locked design, resynthesized, and the functional ECO on release
