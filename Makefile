@@ -2,9 +2,11 @@ include tools/tools.mk
 
 BLOCK := pcc
 BUILD := build/$(BLOCK)
-# release 1.2's ECO layout, which the checks, the views and the picture read
+# release 1.2's functional ECO layout, and release 1.3's metal-only ECO on it, which the checks, the views and the
+# picture read
 ECO_BUILD := build/pcc_1_2
-RELEASE_BUILD ?= $(ECO_BUILD)
+METAL_ECO_BUILD := build/pcc_1_3
+RELEASE_BUILD ?= $(METAL_ECO_BUILD)
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -216,10 +218,10 @@ equiv: $(BUILD)/5_place.v
 eco-xcheck: eco-source
 	$(MAKE) xcheck XCHECK_SOURCES="$(ECO_RTL) $(KIT_CELLS) $(ECO_SOURCE)/tb/xcheck_pcc.sv"
 
-# release 1.2's routed netlist against the patched RTL, with the hints of its own synthesis
+# the released layout's netlist against the patched RTL, with the hints of release 1.2's synthesis
 .PHONY: eco-equiv
-eco-equiv: $(ECO_BUILD)/eco.odb
-	$(PROVE_NETLIST) $(ECO_BUILD)/eco.v $(ECO_BUILD)/hints $(DFT)/eco_equiv $(ECO_RTL)
+eco-equiv: $(RELEASE_BUILD)/eco.odb
+	$(PROVE_NETLIST) $(RELEASE_BUILD)/eco.v $(ECO_BUILD)/hints $(DFT)/eco_equiv $(ECO_RTL)
 
 XCHECK_SOURCES ?= $(RTL) $(KIT_CELLS) tb/xcheck_pcc.sv
 xcheck:
@@ -334,14 +336,77 @@ $(ECO_BUILD)/eco.gds: $(ECO_BUILD)/eco.odb $(ECO_BUILD)/klayout.lyt
 .PHONY: eco-1-2
 eco-1-2: $(ECO_BUILD)/eco.gds
 
-# every level from the RTL to release 1.1's routed, filled and streamed layout, release 1.2's functional ECO on it
-# and the views, then the ECO's whole sign-off with its figures recorded, listen-mode power and the project's own
-# scripts on the patched layout; each runs, and the target fails if any failed
-signoff: eco-1-2 views
+# release 1.3: more M7 supply straps on release 1.2's ECO layout, metal only, whose DEF must have the MD5 that release
+# 1.2's release run gave (runs, R14); the netlist is release 1.2's, so its synthesis goes along for the sign-off
+BASE_METAL_ECO_MD5 := c4cea3a6b9ef1d207565e448f5226e27
+
+$(METAL_ECO_BUILD)/eco.md5: FORCE | $(ECO_BUILD)/eco.odb
+	@mkdir -p $(METAL_ECO_BUILD)/logs
+	@md5sum $(ECO_BUILD)/eco.def $(ECO_BUILD)/synth.v $(FLOW) flow/pcc/eco_1_3.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_ECO_BUILD)/eco.odb: $(METAL_ECO_BUILD)/eco.md5
+	@echo "$(BASE_METAL_ECO_MD5)  $(ECO_BUILD)/eco.def" | md5sum --check --quiet \
+	  || { echo "eco: $(ECO_BUILD)/eco.def is not the ECO DEF of release 1.2 (MD5 $(BASE_METAL_ECO_MD5))"; false; }
+	PCC_ECO_BUILD=$(METAL_ECO_BUILD) PCC_ECO_BASE=$(ECO_BUILD) $(LAYOUT) flow/pcc/eco_1_3.tcl > $(METAL_ECO_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -20 $(METAL_ECO_BUILD)/logs/eco.log; false; }
+	cp $(ECO_BUILD)/synth.v $(METAL_ECO_BUILD)/synth.v
+	@grep "^eco:" $(METAL_ECO_BUILD)/logs/eco.log
+
+$(METAL_ECO_BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(METAL_ECO_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(METAL_ECO_BUILD)
+
+$(METAL_ECO_BUILD)/eco.gds: $(METAL_ECO_BUILD)/eco.odb $(METAL_ECO_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(METAL_ECO_BUILD)/eco.def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(METAL_ECO_BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(METAL_ECO_BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(METAL_ECO_BUILD)/logs/eco_gds.log; false; }
+
+.PHONY: eco-1-3 feeds ir-positions
+eco-1-3: $(METAL_ECO_BUILD)/eco.gds
+
+# feed points of the chip grids: M8 rows of each net every 40 um at six positions p above the M7 straps' south end,
+# on release 1.2's and release 1.3's layouts, and rows every 20 um at y = 10, 30, ..., 150 um on release 1.3's (release
+# 1.2's own 20 um feed is typed in); the files are committed, and this rewrites them
+FEED_POSITIONS := 00 10 20 30 35 39
+feeds: $(ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/eco.def
+	for layout in 1_2:$(ECO_BUILD) 1_3:$(METAL_ECO_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
+	  for position in $(FEED_POSITIONS); do \
+	    PCC_FEED_DEF=$$folder/eco.def PCC_FEED_PITCH=40 PCC_FEED_POSITION=$$position \
+	      PCC_FEED_FILE=signoff/feed/pcc_$${release}_p$$position.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl || exit 1; \
+	  done; \
+	done
+	PCC_FEED_DEF=$(METAL_ECO_BUILD)/eco.def PCC_FEED_PITCH=20 PCC_FEED_POSITION=6.769 \
+	  PCC_FEED_FILE=signoff/feed/pcc_1_3_20um.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl
+	cp signoff/feed/pcc_1_3_p$(IR_RELEASE_POSITION).toml signoff/feed/pcc_1_3_release.toml
+
+# static IR of the released layout at each chip grid position and on release 1.2's 20 um grid, side by side, each
+# computing its own power first; only the positions that the integration notes allow decide the status
+IR_ALLOWED := 00 10 20 30 35 39
+IR_RELEASE_POSITION := 35
+IR_RUNS := $(addprefix p,$(FEED_POSITIONS)) 20um
+ir-positions: $(RELEASE_BUILD)/eco.gds
+	@mkdir -p build/signoff
+	for run in $(IR_RUNS); do \
+	  { signoff run signoff/pcc_ir.toml -D layout=$(RELEASE_BUILD) -D feed=signoff/feed/pcc_1_3_$$run.toml --only ir -j 2 \
+	      --out build/signoff/ir_1_3_$$run > build/signoff/ir_1_3_$$run.log 2>&1; echo $$? > build/signoff/ir_1_3_$$run.status; } & \
+	done; wait
 	status=0; \
-	signoff run signoff/$(BLOCK)_1_2.toml -j $(THREADS) --record || status=1; \
+	for run in $(IR_RUNS); do \
+	  echo "$$run: $$(grep -h 'drop/' build/signoff/ir_1_3_$$run.log | tr -s ' ' | tr '\n' ' ')"; \
+	  case " $(addprefix p,$(IR_ALLOWED)) " in *" $$run "*) [ "$$(cat build/signoff/ir_1_3_$$run.status)" = 0 ] || status=1;; esac; \
+	done; \
+	exit $$status
+
+# every level from the RTL to release 1.1's routed, filled and streamed layout, release 1.2's functional ECO on it,
+# release 1.3's metal-only ECO and the views, then release 1.3's whole sign-off with its figures recorded, listen-mode
+# power, the IR of every chip grid position and the project's own scripts on the released layout; each runs, and the
+# target fails if any failed
+signoff: eco-1-3 views
+	status=0; \
+	signoff run signoff/$(BLOCK)_1_3.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/$(BLOCK)_listen.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
-	for target in power-units measures phase mode-switch eco-equiv eco-xcheck; do $(MAKE) $$target || status=1; done; \
-	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/eco.def SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || status=1; \
-	$(MAKE) scan-flush NETLIST=$(ECO_BUILD)/eco.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || status=1; \
+	for target in ir-positions power-units measures phase mode-switch eco-equiv eco-xcheck; do $(MAKE) $$target || status=1; done; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(RELEASE_BUILD)/eco.def SCAN_CHAINS=$(RELEASE_BUILD)/scan_chains.txt || status=1; \
+	$(MAKE) scan-flush NETLIST=$(RELEASE_BUILD)/eco.v SCAN_CHAINS=$(RELEASE_BUILD)/scan_chains.txt || status=1; \
 	exit $$status
