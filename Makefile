@@ -393,7 +393,8 @@ ir-positions: $(RELEASE_BUILD)/eco.gds
 	done; wait
 	status=0; \
 	for run in $(IR_RUNS); do \
-	  echo "$$run: $$(grep -h 'drop/' build/signoff/ir_1_3_$$run.log | tr -s ' ' | tr '\n' ' ')"; \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(sys.argv[2] + ":", " | ".join(i["name"] + " " + i["text"] for i in d["checks"]["ir"]["items"]))' \
+	    build/signoff/ir_1_3_$$run/report.json $$run || status=1; \
 	  case " $(addprefix p,$(IR_ALLOWED)) " in *" $$run "*) [ "$$(cat build/signoff/ir_1_3_$$run.status)" = 0 ] || status=1;; esac; \
 	done; \
 	exit $$status

@@ -349,3 +349,66 @@ fail or leave a figure untrue. The plan was changed as stated, and each row name
      - The ECO configuration names the patched design and the patched RTL resynthesized as its synthesis netlist;
        make eco-equiv proves the patched netlist equal to the patched RTL.
      - sign-off equiv, rtl and gatesim of signoff/pcc_1_2.toml; make eco-equiv (R14)
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan to bring the static drop under the limit on a chip grid of M8 straps every 40 um, as a metal-only ECO on
+release 1.2's layout, was reviewed against the requirements, the sign-off configurations, the power grid script, the
+sign-off command's configuration reader, frozen check and DRC draws, and release 1.2's runs, for ways in which the job
+would fail or leave a figure untrue. The plan was changed as stated, and each row names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - signoff/pcc.toml sets the 20 um feed as the IR check's sources and the synthesis netlist as the layout
+       folder's; the configuration reader refuses a key that an included file already sets to another value, so a
+       release 1.3 or position configuration that includes it and sets its own feed ends in an error.
+     - high
+     - The 20 um feed moves into signoff/feed/pcc_1_2_20um.toml, which the release 1.1 and 1.2 configurations
+       include, with their merged configurations unchanged; release 1.3 and each position have a feed file of their
+       own; make copies release 1.2's synthesis netlist into build/pcc_1_3/.
+     - the merged release 1.1 and 1.2 configurations compared with the previous ones (commit b833ff5); the whole
+       sign-off of signoff/pcc_1_3.toml and the IR runs of every position (R15, R16)
+   * - G2
+     - Positions counted from the die edge put a row at y = 0, where no M7 strap lies, so that run places no source;
+       a grid whose first row lies 31 to 40 um above the straps' south end crosses them three times only, with an
+       unfed end of almost 40 um that no sampled position would show.
+     - high
+     - Positions p are measured from the straps' south end, sources lie only where a row crosses a strap of its
+       net (p = 0 is taken 0.144 um inside the strap), and p = 0, 10, 20, 30, 35 and 39 um cover the four-row and
+       three-row extremes (flow/pcc/feed_points.tcl).
+     - ``signoff run --only ir`` at each position on release 1.2's and release 1.3's layouts (R15, R16)
+   * - G3
+     - The frozen check reads the special nets, so VDD and VSS always count as routed again; it records a via on
+       every layer from its bottom to its top metal, so new V6 arrays change the supply nets on M6; a ripped-up signal
+       net changes its lower layers; and its pins item compares signal pins only, so a supply pin under except fails
+       that item.
+     - high
+     - nets_rerouted is planned as the moved signal nets plus two (none moved, so two); ``layers`` names M1 to M5 and
+       V1 to V4, below M6, the lowest metal that a new via lands on; no net and no supply pin under except.
+     - the frozen check and goals of signoff/pcc_1_3.toml (R16)
+   * - G4
+     - The DRC draws are weighted by signal wires: release 1.2's 19 draws took 232 of the 258 windows with logic but
+       8 of the 78 without, mostly over the SRAMs, where the existing M7 straps run; a change there may never be
+       drawn.
+     - medium
+     - A budget of the default draw and 18 seeds; new metal over the logic wherever M7 leaves room; every changed
+       window that no draw took is listed as unchecked in the run record and the README.
+     - the draws' windows against the windows that the ECO changed (flow/pcc/drc_windows.py, R16); seeds 1 to 12
+       of the 18 ran, so this row is open, with 46 changed windows unchecked
+   * - G5
+     - If only some positions met the limit and the notes fixed a placement rule, a make target that runs every
+       position would fail on those outside it, so the release run would never end with status 0.
+     - medium
+     - ``make ir-positions`` runs the positions side by side, each with its own power workload and output folder,
+       and only the positions that the integration notes allow (IR_ALLOWED, all six, since no rule is needed) decide
+       its status.
+     - ``make ir-positions`` within ``make signoff`` on a clean checkout (R16)

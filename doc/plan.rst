@@ -582,7 +582,8 @@ every 40 um that are the block's supply pins, because the abstract obstructs M7 
 wires. Its static drop depends on where the chip grid feeds it. The sign-off feeds each M7 strap where a chip grid of
 horizontal M8 straps every 20 um crosses it (40 points a net), and the integration notes require that grid. The M7
 and M5 straps carry the current vertically between the M8 straps, so the pitch of the chip grid sets most of the drop:
-with M8 straps every 40 um the drop is 3.49%, over the 3% limit.
+with M8 straps every 40 um the drop is 3.49%, over the 3% limit. Release 1.3 adds M7 straps between them, so that a
+grid every 40 um meets the limit (section Metal-only ECO of release 1.3).
 
 Functional ECO of release 1.2
 -----------------------------
@@ -614,3 +615,62 @@ synchronizer flops without a scan twin, so the scan chains do not change; they t
 synchronizer that they extend. The selector, its AND3, the tree's first buffer and the clk_pll trunk keep their cells
 and places. signoff/pcc_1_2.toml signs the ECO off with the block's limits, a frozen table that starts at release
 1.1's ECO DEF, and goals on the frozen figures.
+
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 lets the chip feed the block from horizontal M8 straps of each net every 40 um at any position, instead of
+every 20 um. It is release 1.2's routed layout with supply metal added on M7 and V6 only: no cell is added, removed,
+moved or resized and no signal or clock wire moves.
+
+The chip's M8 rows of each net cross the M7 straps, which run from the core's south edge at y = 3.24 um to its north
+edge at y = 154.14 um, at one of any 40 um positions. A position is the distance p of the first row above the straps'
+south end (0 <= p < 40 um): p near 0 gives four crossing rows and an unfed north end of about 31 um, p just under 40
+gives three rows and an unfed south end of almost 40 um. On release 1.2's layout the drop is 3.02% to 3.59% at p =
+0, 10, 20, 30, 35 and 39 um, over the limit at every one (run record R15).
+
+Split of the worst point's drop at p = 35 um (VDD, 25.1 mV at a clock buffer over the SRAM channel, fed from the
+strap at x = 60.24 um, along the path of largest current-weighted resistance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drop (mV)
+     - Share
+   * - M7 straps
+     - 20.79
+     - 82%
+   * - M2 rails
+     - 2.10
+     - 8%
+   * - M6 straps
+     - 1.70
+     - 7%
+   * - V2 to V6 cuts, M1 and M5
+     - 0.67
+     - 3%
+
+VSS splits the same way (82% in M7, 2.54 mV in M1). The M8 pitch moves the M7 part alone: it sets how far a strap
+carries a 40 um column's current to its unfed ends. The lower layers carry current across at most half of the 5.4 um
+strap pitch, whatever the chip grid.
+
+The M7 part falls with the number of straps of each net that share a column's current. A strap of 0.288 um
+(1.392 ohm/um) that gives 20.8 mV over the current-weighted 14.5 um of its path carries about 1.03 mA. With two more
+straps of each net in every 40 um column, at its thirds, the M7 part falls to a third, 6.9 mV, or about 8.3 mV if a
+tenth of the M6 straps that the new straps cross cannot be reached because signal wires lie in the way. The whole
+drop is then about 12.8 mV (1.8%). One more strap per column gives about 16.4 mV (2.3%), with little margin for
+the pieces that cannot be full-height, so the change uses two. The kit allows M7 widths up to 0.544 um, but only
+the 0.288 um power via has a rule, so the new straps are 0.288 um wide like the existing ones.
+
+Over the logic, M7 carries signal wires across the whole height, so no full-height corridor exists there. The ECO
+(flow/pcc/eco_1_3.tcl, ``make eco-1-3``) places each new strap as pieces on M7 tracks within 2 um of its line, where
+no signal wire lies within 0.080 um, no clock wire within 0.300 um and no supply shape within 0.096 um, each piece
+reaching from one M6 strap of its net to another, and joins each piece to every M6 strap of its net that it crosses
+with a full via array of the power via rule. The new pieces are part of the VDD and VSS pins.
+
+signoff/pcc_1_3.toml signs the ECO off with the block's limits, a frozen table that starts at release 1.2's ECO DEF
+and keeps the ports, netlist, clock tree, placement, pins, pin order, outline and M1 to M5 with their cuts, and goals
+of no cell added, removed, resized or moved and at most two nets routed again (VDD and VSS, which the frozen check
+counts because the new V6 arrays change them on M6). Its feed is the 40 um grid at p = 35 um, the worst position of
+the trial. The integration notes fix no position rule, because the drop is under the limit at every position run.

@@ -224,3 +224,30 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0 router, 0 deck markers in 19 draws
      - 57,268 cells
+   * - release 1.2 at six positions of a 40 um chip grid
+     - R15
+     - sign-off ir
+     -
+     -
+     -
+     -
+     -
+     - IR 3.02% to 3.59%, fail
+   * - metal-only ECO, trial
+     - R15
+     - sign-off ir, frozen, goals, routing, slack
+     - +30.2 ps
+     - 0
+     - +12.1 ps
+     -
+     - 0 router
+     - 57,268 cells; IR 1.71% to 2.07%
+   * - release run at 3a90e95 (release 1.3)
+     - R16
+     - sign-off
+     - +30.2 ps
+     - 0
+     - +12.1 ps
+     -
+     - 0 router, 0 deck markers in 13 draws
+     - 57,268 cells; IR 2.07% at p = 35 um

@@ -11,11 +11,11 @@ pcc,core_area_um2,29683.1
 pcc,die_area_um2,31867.9
 pcc,excepted_endpoints,970
 pcc,exceptions,30
-pcc,hold_slack_ns,0.012069
+pcc,hold_slack_ns,0.012068
 pcc,listen_sweep_cycles_at_128,9546
 pcc,max_delays_ns,12.946
 pcc,period_ns,0.943
-pcc,power_mw,58.6515
+pcc,power_mw,58.6534
 pcc,setup_slack_ns,0.030204
 pcc,sweep_cycles_at_128,19044
 pcc,synth_cells,51179

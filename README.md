@@ -20,10 +20,19 @@ and the runs in [runs/](runs/).
 | 1.0 | d62d43d | `make signoff` on a fresh clone of d62d43d, R09; documents up to f42d979 | SIGNOFF PASS (27 passed; lock compared by the release bars at 87f3c77, 29 passed) | first release |
 | 1.1 | fd3a95f | `make signoff` on a fresh clone of fd3a95f, R12 | SIGNOFF PASS (28 passed, lock compared); release bars on its layout, 29 passed | listen-mode power 37% lower: load enables in the correlator cells and clock gates from the registers' enables (R10, R11) |
 | 1.2 | d3548b6 | `make signoff` on a fresh clone of d3548b6, R14 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | a reset pulse of the specified minimum (0.10 to 0.15 ns, from the kit) or longer takes the block through its specified reset at any phase of the clocks, built as a functional ECO on release 1.1's layout (R13, R14) |
+| 1.3 | 3a90e95 | `make signoff` on a fresh clone of 3a90e95, R16 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | the 3% IR limit met on a chip grid of M8 straps every 40 um at any position (2.07% at worst) instead of every 20 um, by M7 supply straps added as a metal-only ECO on release 1.2's layout (R15, R16) |
 
-Release 1.2 is the current release. Its layout and every figure below come from its release run: `make signoff
-THREADS=8` on a fresh clone of commit d3548b6 with an empty `build/` and an empty home folder (runs/r14_release_1_2.rst).
-The commits after d3548b6 change documents and the recorded figures only.
+Release 1.3 is the current release. Its layout and every figure below come from its release run: `make signoff
+THREADS=8` on a fresh clone of commit 3a90e95 with an empty `build/` and an empty home folder (runs/r16_release_1_3.rst).
+The commits after 3a90e95 change documents, the recorded figures and the summary lines that `make ir-positions`
+prints, only.
+
+Release 1.3 is kept as a metal-only ECO on release 1.2, which is kept as an ECO on release 1.1. `make eco-1-3` stops
+unless release 1.2's rebuilt ECO DEF has the MD5 of release 1.2's release run (c4cea3a6b9ef1d207565e448f5226e27), and
+flow/pcc/eco_1_3.tcl then adds 81 pieces of M7 supply strap (2,788 um) and 575 V6 arrays, only where M7 is free of
+signal and clock wires; no cell and no signal or clock wire changes. signoff/pcc_1_3.toml signs it off with the
+block's limits, a frozen table that starts at release 1.2's ECO DEF and keeps everything below M6, and the feed of the
+40 um chip grid; signoff/pcc_1_2.toml with its 20 um feed still signs off release 1.2.
 
 Release 1.2 is kept as an ECO on release 1.1. The RTL, design.json, the bench and release 1.1's flow stay as
 released, so `make` rebuilds release 1.1's database from this checkout, and the ECO stage (`make eco-1-2`) stops
@@ -34,28 +43,28 @@ the changed and new registers' logic into the base database with the base cells 
 signs the result off with the block's limits, a frozen table that starts at release 1.1's ECO DEF and goals on the
 frozen figures (specification, Functional ECO of release 1.2). signoff/pcc_1_1.toml still signs off release 1.1's
 database. Release 1.0 and 1.1 were built in their own release runs (R09, R12) and not rebuilt since, beyond release
-1.1's database, which every release 1.2 run rebuilds.
+1.1's database and release 1.2's ECO, which every release 1.3 run rebuilds.
 
 ## Targets and results
 
 | Target | Required | Measured in the release run | Source | State |
 |---|---|---|---|---|
 | Core clock, full rate | 943 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup +30.2 (SS), +285.6 (TT), +368.7 (FF) ps in func | sign-off slack | closed |
-| Listen and shift | 2,003 ps and 10 ns | setup +95.1 ps (listen), +689.8 ps (shift) at SS | sign-off slack | closed |
-| Hold | every mode at SS and FF, 8 ps uncertainty | +12.1 ps at FF, +29.2 ps at SS, in every mode | sign-off slack | closed |
+| Listen and shift | 2,003 ps and 10 ns | setup +95.0 ps (listen), +689.8 ps (shift) at SS | sign-off slack | closed |
+| Hold | every mode at SS and FF, 8 ps uncertainty | +12.1 ps at FF, +29.3 ps at SS, in every mode | sign-off slack | closed |
 | Port budgets | 1,000 ps on the sample bus, 4.0 ns on the register port and wake | as specified, port skew within its limits | sign-off sdc, clocks | closed |
-| clk_core insertion | at most 350 ps from either source, func and listen | 327.0 ps from clk_pll, 315.7 ps from clk_adc (SS) | make measures | closed |
+| clk_core insertion | at most 350 ps from either source, func and listen | 327.2 ps from clk_pll, 315.9 ps from clk_adc (SS) | make measures | closed |
 | clk_core skew | at most 80 ps | 32.6 ps (SS, 14,331 sinks including the six SRAMs, an estimate; the 284 clock gates' pins apart) | make measures | closed |
 | clk_core phase in a mode switch | none under 470 ps | 470.4 ps at the selector output (func, FF) with the layout's delays; 985.1 ps in listen; 471.5 ps in the zero-delay mode-switch simulation | make phase, make mode-switch | closed, see weaknesses |
-| Power, listen mode | standard cells at least 15% under release 1.0's 17.12 mW, and within 1% of release 1.1's 10.75 mW (TT, listen run, clk_adc at 2,003 ps) | 10.75 mW of standard cells (release 1.1 +0.02%, 37.2% under release 1.0); 37.69 mW with the SRAMs | sign-off power with signoff/pcc_listen.toml | closed |
-| Power, full rate | standard cells no higher than release 1.0's 35.88 mW, and within 1% of release 1.1's 22.57 mW (TT, workload run, clk_pll at 943 ps) | 22.58 mW of standard cells (release 1.1 +0.02%, 37.1% under release 1.0); 58.65 mW with the SRAMs | sign-off power | closed |
+| Power, listen mode | standard cells at least 15% under release 1.0's 17.12 mW, and within 1% of release 1.2's 10.7549 mW (TT, listen run, clk_adc at 2,003 ps) | 10.7558 mW of standard cells (release 1.2 +0.008%, 37.2% under release 1.0); 37.69 mW with the SRAMs | sign-off power with signoff/pcc_listen.toml | closed |
+| Power, full rate | standard cells no higher than release 1.0's 35.88 mW, and within 1% of release 1.2's 22.5779 mW (TT, workload run, clk_pll at 943 ps) | 22.5796 mW of standard cells (release 1.2 +0.008%, 37.1% under release 1.0); 58.65 mW with the SRAMs | sign-off power | closed |
 | Outline | 1.3:1, 47% starting utilization | 196.7 x 150.9 um core (1.30:1), 31,868 um2 die, 47.3% at the start, 49.4% at the end | floorplan check, make measures, sign-off goals | closed |
 | PLL keep-out | 20 x 24 um at the southeast corner, no cells, no routing below M5 | as required | floorplan check | closed |
 | Pins | ADC west, clk_pll south beside the keep-out, the rest north | as required | floorplan check | closed |
 | Routing layers | M1 to M7 | signals on M2 to M7, clocks on M5 to M7, supply pins on M7 | sign-off routing, floorplan check | closed |
 | SLVT share | at most 35% of cells | 9.1% | make measures | closed |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.01% (VDD), 1.96% (VSS), fed by the same chip grid of M8 straps every 20 um | sign-off ir | closed |
-| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and 18 more seeds, 68 of 336 windows each, 240 windows in all (232 of the 258 that hold logic cells), every one of the 6 windows that the ECO changed among them; LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | closed |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.07% (VDD), 1.98% (VSS) on a chip grid of M8 straps of each net every 40 um at the worst of six positions (1.71% to 2.07% at the others, `make ir-positions`); 1.15% and 1.27% with M8 every 20 um | sign-off ir | closed |
+| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and seeds 1 to 12, 68 of 336 windows each; the ECO changed 189 windows, 143 of them drawn, 46 unchecked (R16 lists them); seeds 13 to 18 of the budget of 18 not run; LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | open: seed budget not met, 46 changed windows unchecked |
 | Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,187 synthesized at release 1.1, 57,268 placed logic cells) | synthesis, make measures | closed |
 | Sweep, full rate | at most 19,100 cycles scaled to 128 | 25,392 cycles, 19,044 scaled | bench FIGURE, sign-off goals | closed |
 | Sweep, listen | at most 9,600 cycles scaled to 128 | 12,728 cycles, 9,546 scaled | bench FIGURE, sign-off goals | closed |
@@ -66,15 +75,21 @@ database. Release 1.0 and 1.1 were built in their own release runs (R09, R12) an
 | Scan | eight chains, flush through every chain | 8 chains of 1,843 or 1,844 flops, flush passes | make scan-flush, floorplan check | closed |
 | Reset | no control output unknown after reset | none in 285 samples | make eco-xcheck | closed |
 | Reset pulses | any pulse that the reset pins see takes the block through its specified reset | minimum pulses 0.10, 0.15 and 0.10 ns from the kit's limits at SS; 14 short pulse cases pass (9 of their checks fail on release 1.1's RTL) | bench reset runs, R13 | closed |
-| ECO | release 1.1's layout kept: no base cell moved or resized, changes within the planned size | 0 moved, 0 resized, 8 added (12 planned), 3 removed (6), 16 nets routed again (24); pins, pin order, outline and the clock tree kept, two new sinks listed | sign-off frozen, goals | closed |
-| Hand-off views | GDS, netlists, LEF, Liberty, SPEF, SDC | all built and read back by `make views`; the read-back gives the sign-off's worst slack in every mode and corner (+30.2 ps in func at SS, +95.1 ps in listen; release 1.1's views read +22.7 and +92.2) | make views | closed |
+| ECO | release 1.1's layout kept: no base cell moved or resized, changes within the planned size | 0 moved, 0 resized, 8 added (12 planned), 3 removed (6), 16 nets routed again (24); pins, pin order, outline and the clock tree kept, two new sinks listed | sign-off frozen, goals of release 1.2 (R14) | closed |
+| Metal-only ECO | release 1.2's layout kept: no cell added, removed, moved or resized; only supply metal added | 0 cells added, removed, resized or moved; 2 nets changed (VDD, VSS), none under except; frozen 17 of 17 (8 kept items, M1 to M5 with V1 to V4) | sign-off frozen, goals of release 1.3 | closed |
+| Hand-off views | GDS, netlists, LEF, Liberty, SPEF, SDC | all built and read back by `make views`; the read-back gives the sign-off's worst slack in every mode and corner (+30.2 ps in func at SS, +95.0 ps in listen; release 1.1's views read +22.7 and +92.2); the LEF's VDD and VSS pins cover all 81 added M7 pieces | make views | closed |
 
 ### What is closed and what is open
 
 Every check of the sign-off passes in func, listen and shift at SS, TT and FF, and so do the project's own scripts in
-the table. signoff/pending is empty.
+the table. signoff/pending is empty. The DRC row is open because the seed budget was not met (below).
 
 Open items and known weaknesses:
+
+- DRC of release 1.3: the default draw and seeds 1 to 12 ran and passed; seeds 13 to 18 of the budget of 18 were not
+  run. The ECO changed 189 of the 336 windows and 46 of them, mostly at the die's south edge (row 0) and west edge
+  (column 0), were taken by no draw and are unchecked (R16 lists them). The new metal there is the same 0.288 um M7
+  strap and via array as in the 143 drawn windows.
 
 - The listen-mode decision takes 27.2 symbol periods at the chosen 96 correlators, 0.2 over the 27 stated for the
   planned 128. The requirements accept the slower sweep of a smaller array, and 96 is the size that comes nearest the
@@ -96,8 +111,9 @@ Open items and known weaknesses:
   clk_reg cycles before a core reset is not counted (interface specification, Resets).
 - A short register reset can make the core take the configuration that it was last sent once more, and ``wake``
   falls only at the first clk_reg edge after ``rst_reg_n`` falls (interface specification, Resets).
-- The IR figure holds only for the chip grid that the integration notes require (M8 straps every 20 um on each
-  M7 supply strap); with M8 every 40 um the drop is 3.49%, over the limit.
+- The IR figure holds for the chip grid that the integration notes require (M8 straps of each net at most 40 um
+  apart, meeting every M7 strap and piece of the net that they cross). The positions of that grid were sampled at
+  p = 0, 10, 20, 30, 35 and 39 um above the straps' south end, not swept; the sign-off feeds the worst sample.
 - Figures that include an SRAM path or SRAM clock pin at SS or FF rest on the SRAM's typical-only timing view and are
   estimates. The SRAMs are empty cells in the GDS, because the kit has no layout for them.
 - The mode-switch simulation is zero-delay. It shows the selector's sequencing on the routed netlist; the phase
@@ -133,16 +149,18 @@ the layout through scan stitching and detailed placement, runs `signoff run --ea
 placed netlist equal to the RTL, and holds the layout to the floorplan and scan targets.
 
 `make signoff` rebuilds release 1.1's database from a clean checkout to the routed, filled and streamed layout, ECO
-included, checks its MD5, runs release 1.2's functional ECO on it (`make eco-1-2`), builds the hand-off views (`make
-views`), runs the ECO configuration's whole sign-off with `--record` (signoff/pcc_1_2.toml), its listen-mode power
-check (`signoff run signoff/pcc_listen.toml --only power`, which takes the bench's listen run as its workload), and the
-project's own scripts on the patched layout: `make power-units` (both power checks by unit and kind, with the
-registers' clock pins apart), `make measures` (clk_core insertion and skew, utilization, SLVT share), `make phase`
-(the narrowest clk_core phase), `make mode-switch`, `make eco-equiv` (the routed netlist against the patched RTL),
-`make eco-xcheck`, `make check-floorplan` and `make scan-flush` on the patched layout and its chain list. The release run took 78
-minutes on 8 threads.
-`make views` writes the GDS, the netlists, the LEF abstract, the Liberty models, the SPEF and the standalone
-constraints of each mode and corner into build/pcc_1_2/views/ (integration notes, Delivered views).
+included, checks its MD5, runs release 1.2's functional ECO on it (`make eco-1-2`), checks the MD5 of that ECO's DEF,
+runs release 1.3's metal-only ECO (`make eco-1-3`), builds the hand-off views from the new layout (`make views`), runs
+release 1.3's whole sign-off with `--record` (signoff/pcc_1_3.toml), its listen-mode power check (`signoff run
+signoff/pcc_listen.toml --only power`, which takes the bench's listen run as its workload), the IR runs of six
+positions of the 40 um chip grid and of the 20 um grid side by side (`make ir-positions`), and the project's own
+scripts on the new layout: `make power-units` (both power checks by unit and kind, with the registers' clock pins
+apart), `make measures` (clk_core insertion and skew, utilization, SLVT share), `make phase` (the narrowest clk_core
+phase), `make mode-switch`, `make eco-equiv` (the routed netlist against the patched RTL), `make eco-xcheck`, `make
+check-floorplan` and `make scan-flush` on the new layout and its chain list. The release run took 2 hours 11 minutes
+on 8 threads, with DRC draws of other seeds sharing the machine. `make views` writes the GDS, the netlists, the LEF
+abstract, the Liberty models, the SPEF and the standalone constraints of each mode and corner into
+build/pcc_1_3/views/ (integration notes, Delivered views).
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route,
 simulation, equivalence), OpenROAD, OpenSTA, KLayout, Verilator, Yosys, Python 3 with NumPy and pytest, the ASAP7
