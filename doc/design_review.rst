@@ -402,8 +402,9 @@ would fail or leave a figure untrue. The plan was changed as stated, and each ro
      - medium
      - A budget of the default draw and 18 seeds; new metal over the logic wherever M7 leaves room; every changed
        window that no draw took is listed as unchecked in the run record and the README.
-     - the draws' windows against the windows that the ECO changed (flow/pcc/drc_windows.py, R16); seeds 1 to 12
-       of the 18 ran, so this row is open, with 46 changed windows unchecked
+     - the draws' windows against the windows that the ECO changed (flow/pcc/drc_windows.py, R16); the default draw
+       and seeds 1 to 18 ran and passed and took 147 of the 189 changed windows; 42, mostly in row 0 and column 0,
+       are listed as unchecked in R16 and the README
    * - G5
      - If only some positions met the limit and the notes fixed a placement rule, a make target that runs every
        position would fail on those outside it, so the release run would never end with status 0.

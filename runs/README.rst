@@ -249,5 +249,5 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      - 0
      - +12.1 ps
      -
-     - 0 router, 0 deck markers in 13 draws
+     - 0 router, 0 deck markers in 19 draws
      - 57,268 cells; IR 2.07% at p = 35 um

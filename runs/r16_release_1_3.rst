@@ -231,11 +231,14 @@ DRC draws
 ---------
 
 The seed budget was the default draw and 18 seeds, each with its own output folder
-(``signoff run signoff/pcc_1_3.toml --only drc --seed N -j 2``) on the working build's layout, whose DEF equals the
-release run's (MD5 23759b77...). Seeds 1 to 12 ran; seeds 13 to 18 were stopped unfinished when the session had to
-land, so the budget is not met and the DRC item of release 1.3 stays open. Every draw that ran passed, with no marker
-outside the rules that stock blocks break. flow/pcc/drc_windows.py placed each draw's windows on the die's grid of
-21 x 16 windows (9.653 x 9.825 um) and counted a window as changed where a new M7 piece crosses it.
+(``signoff run signoff/pcc_1_3.toml --only drc --seed N -j 2 --out ...``), on a working build's layout whose DEF equals
+the release run's (MD5 23759b777f1934ce55f3ba6da2567f2c). Seeds 1 to 12 ran on the build of the release session.
+Seeds 13 to 18 were stopped unfinished when that session had to land; they ran in the next session, six side by side
+(48 to 50 minutes each), on a layout rebuilt from commit 3a8d34d by ``make eco-1-3``, whose three DEFs have the MD5 of
+the release run (5ce7d019 for release 1.1, c4cea3a6 for release 1.2, 23759b77 for release 1.3). The budget is met.
+Every draw passed, with no marker outside the rules that stock blocks break. flow/pcc/drc_windows.py placed each
+draw's windows on the die's grid of 21 x 16 windows (9.653 x 9.825 um) and counted a window as changed where a new M7
+piece crosses it.
 
 .. list-table:: DRC draws of release 1.3, markers by rule (all in rules that stock blocks break)
    :header-rows: 1
@@ -310,12 +313,46 @@ outside the rules that stock blocks break. flow/pcc/drc_windows.py placed each d
      - 46
      - 31,221
      - LIG.LISD.S.7 80, LIG.S.4-5 5090, LIG.SDT.S.8 2, M1.S.2 5155, M4.S.3 44, M4.S.4 10, M4.S.5 1492, M5.S.5 312, V0.S.1 109, V1.S.4 5, V2.M3.AUX.2 4186, V4.M5.AUX.2 8472, V5.M6.AUX.2 6264
+   * - seed 13
+     - 68
+     - 40
+     - 32,038
+     - GATE.S.1 22, LIG.LISD.S.7 52, LIG.S.4-5 4997, LIG.SDT.S.8 15, M1.S.2 5027, M4.S.3 42, M4.S.4 5, M4.S.5 1606, M5.S.5 308, V0.S.1 121, V1.S.4 37, V2.M3.AUX.2 4304, V4.M5.AUX.2 8768, V5.M6.AUX.2 6734
+   * - seed 14
+     - 68
+     - 51
+     - 31,064
+     - GATE.S.1 33, LIG.LISD.S.7 60, LIG.S.4-5 4826, LIG.SDT.S.8 4, M1.S.2 4883, M4.S.3 41, M4.S.4 13, M4.S.5 1663, M5.S.5 319, V0.S.1 139, V1.S.4 8, V2.M3.AUX.2 4147, V4.M5.AUX.2 8294, V5.M6.AUX.2 6634
+   * - seed 15
+     - 68
+     - 42
+     - 30,766
+     - GATE.S.1 33, LIG.LISD.S.7 16, LIG.S.4-5 4372, LIG.SDT.S.8 4, M1.S.2 4423, M4.S.3 35, M4.S.4 11, M4.S.5 1570, M5.S.5 354, V0.S.1 107, V1.S.4 9, V2.M3.AUX.2 4282, V4.M5.AUX.2 8772, V5.M6.AUX.2 6778
+   * - seed 16
+     - 68
+     - 48
+     - 30,633
+     - LIG.LISD.S.7 4, LIG.S.4-5 4688, LIG.SDT.S.8 2, M1.S.2 4797, M4.S.3 23, M4.S.4 7, M4.S.5 1520, M5.S.5 330, V0.S.1 119, V1.S.4 4, V2.M3.AUX.2 3966, V4.M5.AUX.2 8280, V5.M6.AUX.2 6893
+   * - seed 17
+     - 68
+     - 49
+     - 31,750
+     - GATE.S.1 11, LIG.LISD.S.7 84, LIG.S.4-5 5056, LIG.SDT.S.8 14, M1.S.2 5097, M4.S.3 40, M4.S.4 10, M4.S.5 1600, M5.S.5 304, V0.S.1 150, V1.S.4 36, V2.M3.AUX.2 4131, V4.M5.AUX.2 8470, V5.M6.AUX.2 6747
+   * - seed 18
+     - 68
+     - 40
+     - 30,464
+     - GATE.S.1 33, LIG.LISD.S.7 80, LIG.S.4-5 4642, LIG.SDT.S.8 14, M1.S.2 4657, M4.S.3 34, M4.S.4 9, M4.S.5 1643, M5.S.5 280, V0.S.1 154, V1.S.4 36, V2.M3.AUX.2 3904, V4.M5.AUX.2 8472, V5.M6.AUX.2 6506
 
-The ECO changed 189 windows. The 13 draws took 143 of them; these 46 were taken by no draw and are unchecked, by
+The ECO changed 189 windows. The 19 draws took 147 of them: the default draw and seeds 1 to 12 took 143, and seeds
+13 to 18 took four more, (4,4), (4,14), (13,14) and (20,12). These 42 were taken by no draw and are unchecked, by
 column and row from the southwest:
-(0,0) (0,1) (0,2) (0,3) (0,4) (0,5) (0,6) (0,7) (0,8) (0,9) (0,10) (0,12) (0,13) (0,14) (3,0) (3,14) (3,15) (4,0) (4,4) (4,14) (4,15) (7,0) (7,5) (8,0) (9,0) (9,5) (11,0) (11,5) (12,0) (13,0) (13,14) (13,15) (15,0) (15,15) (17,0) (17,10) (17,15) (19,0) (19,10) (20,0) (20,1) (20,2) (20,10) (20,12) (20,14) (20,15).
-Row 0 (y under 9.8 um) and column 0 (x under 9.7 um, where the edge line at x = 6.9 um runs) hold most of them: the
-draws never took a window of row 0 and took one of column 0 once.
+(0,0) (0,1) (0,2) (0,3) (0,4) (0,5) (0,6) (0,7) (0,8) (0,9) (0,10) (0,12) (0,13) (0,14) (3,0) (3,14) (3,15) (4,0) (4,15) (7,0) (7,5) (8,0) (9,0) (9,5) (11,0) (11,5) (12,0) (13,0) (13,15) (15,0) (15,15) (17,0) (17,10) (17,15) (19,0) (19,10) (20,0) (20,1) (20,2) (20,10) (20,14) (20,15).
+Row 0 (y under 9.8 um) and column 0 (x under 9.7 um, where the edge line at x = 6.9 um runs) hold most of them: no
+draw took a window of row 0, and of column 0 the draws took only (0,11) and (0,15). The new metal in the unchecked
+windows is the same 0.288 um M7 piece and V6 array as in the drawn ones. With the budget met, the DRC item of release
+1.3 is closed for the drawn windows, and the 42 windows stay listed as unchecked (README, open items and
+weaknesses).
 
 Hand-off
 --------

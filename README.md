@@ -23,7 +23,9 @@ and the runs in [runs/](runs/).
 | 1.3 | 3a90e95 | `make signoff` on a fresh clone of 3a90e95, R16 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | the 3% IR limit met on a chip grid of M8 straps every 40 um at any position (2.07% at worst) instead of every 20 um, by M7 supply straps added as a metal-only ECO on release 1.2's layout (R15, R16) |
 
 Release 1.3 is the current release. Its layout and every figure below come from its release run: `make signoff
-THREADS=8` on a fresh clone of commit 3a90e95 with an empty `build/` and an empty home folder (runs/r16_release_1_3.rst).
+THREADS=8` on a fresh clone of commit 3a90e95 with an empty `build/` and an empty home folder (runs/r16_release_1_3.rst),
+save the DRC draws of seeds 1 to 18, which ran on working builds of the same layout (DEF MD5 equal to the release
+run's, R16).
 The commits after 3a90e95 change documents, the recorded figures and the summary lines that `make ir-positions`
 prints, only.
 
@@ -64,7 +66,7 @@ database. Release 1.0 and 1.1 were built in their own release runs (R09, R12) an
 | Routing layers | M1 to M7 | signals on M2 to M7, clocks on M5 to M7, supply pins on M7 | sign-off routing, floorplan check | closed |
 | SLVT share | at most 35% of cells | 9.1% | make measures | closed |
 | Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.07% (VDD), 1.98% (VSS) on a chip grid of M8 straps of each net every 40 um at the worst of six positions (1.71% to 2.07% at the others, `make ir-positions`); 1.15% and 1.27% with M8 every 20 um | sign-off ir | closed |
-| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and seeds 1 to 12, 68 of 336 windows each; the ECO changed 189 windows, 143 of them drawn, 46 unchecked (R16 lists them); seeds 13 to 18 of the budget of 18 not run; LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | open: seed budget not met, 46 changed windows unchecked |
+| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and seeds 1 to 18 (the budget), 68 of 336 windows each; seeds 13 to 18 ran on the layout rebuilt at 3a8d34d, whose DEF has the release run's MD5; the ECO changed 189 windows, 147 of them drawn, 42 unchecked (R16 lists them); LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | closed for the drawn windows; 42 changed windows unchecked (weaknesses) |
 | Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,187 synthesized at release 1.1, 57,268 placed logic cells) | synthesis, make measures | closed |
 | Sweep, full rate | at most 19,100 cycles scaled to 128 | 25,392 cycles, 19,044 scaled | bench FIGURE, sign-off goals | closed |
 | Sweep, listen | at most 9,600 cycles scaled to 128 | 12,728 cycles, 9,546 scaled | bench FIGURE, sign-off goals | closed |
@@ -82,14 +84,15 @@ database. Release 1.0 and 1.1 were built in their own release runs (R09, R12) an
 ### What is closed and what is open
 
 Every check of the sign-off passes in func, listen and shift at SS, TT and FF, and so do the project's own scripts in
-the table. signoff/pending is empty. The DRC row is open because the seed budget was not met (below).
+the table. signoff/pending is empty. The DRC row is closed for the windows that the budget of 19 draws took; 42
+windows that the ECO changed were taken by none (below).
 
 Open items and known weaknesses:
 
-- DRC of release 1.3: the default draw and seeds 1 to 12 ran and passed; seeds 13 to 18 of the budget of 18 were not
-  run. The ECO changed 189 of the 336 windows and 46 of them, mostly at the die's south edge (row 0) and west edge
-  (column 0), were taken by no draw and are unchecked (R16 lists them). The new metal there is the same 0.288 um M7
-  strap and via array as in the 143 drawn windows.
+- DRC of release 1.3: the default draw and seeds 1 to 18, the budget, ran and passed. The ECO changed 189 of the 336
+  windows and 42 of them, mostly at the die's south edge (row 0, which no draw took) and west edge (column 0), were
+  taken by no draw and are unchecked (R16 lists them). The new metal there is the same 0.288 um M7 strap and via array
+  as in the 147 drawn windows.
 
 - The listen-mode decision takes 27.2 symbol periods at the chosen 96 correlators, 0.2 over the 27 stated for the
   planned 128. The requirements accept the slower sweep of a smaller array, and 96 is the size that comes nearest the
