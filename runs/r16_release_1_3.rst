@@ -112,7 +112,9 @@ at y = 10, 30, ..., 150 um) on the new layout side by side, each with ``signoff 
 2`` and its own output folder. All six positions decide the target's status, since the integration notes fix no
 position rule; every run passed. (The target's summary lines came out empty in the release run, because they read a
 line that the sign-off writes only into its report; the figures below are from each run's report.json, and the
-target now prints them from there.)
+target now prints them from there. ``make ir-positions THREADS=2`` at a0a9d01, on the layout rebuilt at 3a8d34d
+whose DEF has the release run's MD5, printed one line for each run, and every drop and worst point equal to those
+below; all seven runs passed.)
 
 .. list-table::
    :header-rows: 1
