@@ -25,9 +25,9 @@ and the runs in [runs/](runs/).
 Release 1.3 is the current release. Its layout and every figure below come from its release run: `make signoff
 THREADS=8` on a fresh clone of commit 3a90e95 with an empty `build/` and an empty home folder (runs/r16_release_1_3.rst),
 save the DRC draws of seeds 1 to 18, which ran on working builds of the same layout (DEF MD5 equal to the release
-run's, R16).
-The commits after 3a90e95 change documents, the recorded figures and the summary lines that `make ir-positions`
-prints, only.
+run's, R16). The commits after 3a90e95 change documents, the recorded figures and the summary lines that `make
+ir-positions` prints, only; that target, run again at a0a9d01 on a rebuilt layout with the release run's DEF MD5,
+printed every drop of the release run (R16).
 
 Release 1.3 is kept as a metal-only ECO on release 1.2, which is kept as an ECO on release 1.1. `make eco-1-3` stops
 unless release 1.2's rebuilt ECO DEF has the MD5 of release 1.2's release run (c4cea3a6b9ef1d207565e448f5226e27), and
