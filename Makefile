@@ -279,25 +279,38 @@ power-units:
 	  grep -A12 "^clock network" $(RELEASE_BUILD)/logs/power_$$name.log; \
 	done
 
-# release 1.2: the locked RTL and bench with the patches of eco/ applied, in a copy; ECO_PATCHES=eco/bench_1_2.patch
-# runs the new bench on release 1.1's RTL
+# the locked RTL and bench with the patches of eco/ applied, in a copy of each release; release 1.4's copy also gets
+# the bench cases that the reference model gives under its decision rule, and its patched bench reads them from there.
+# ECO_PATCHES=eco/bench_1_2.patch runs release 1.2's new bench on release 1.1's RTL.
 ECO_SOURCE ?= build/eco_1_2
 ECO_PATCHES ?= eco/rtl_1_2.patch eco/bench_1_2.patch
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
+ECO14_SOURCE ?= build/eco_1_4
+ECO14_PATCHES ?= eco/rtl_1_2.patch eco/bench_1_2.patch eco/rtl_1_4.patch eco/bench_1_4.patch
+ECO14_RTL = $(patsubst rtl/%,$(ECO14_SOURCE)/rtl/%,$(RTL))
 
-.PHONY: eco-source
+.PHONY: eco-source eco-source-1-4
 eco-source: $(ECO_SOURCE)/design.json
+eco-source-1-4: $(ECO14_SOURCE)/design.json
 
-# copied again at every call, so that a change of ECO_PATCHES takes effect; what follows checks content
-$(ECO_SOURCE)/design.json: FORCE
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 -c 'import json, sys; copy = sys.argv[1]; d = json.load(open("design.json")); \
+# copied again at every call, so that a change of the patches takes effect; what follows checks content
+define eco_copy
+$(1)/design.json: FORCE
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$$$patch || exit 1; done
+	$(if $(3),python3 model/gen_cases.py --rule $(3) --out $(1)/tests/cases > $(1)/cases.log)
+	python3 -c 'import json, os, sys; copy = sys.argv[1]; d = json.load(open("design.json")); \
 	  moved = lambda p: copy + "/" + p if p.startswith(("rtl/", "tb/")) else p; \
 	  d["files"] = [moved(p) for p in d["files"]]; d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
-	  json.dump(d, open(copy + "/design.json", "w"), indent=2)' $(ECO_SOURCE)
+	  cases = copy + "/tests/cases"; \
+	  d["bench"]["data"] = [cases] if os.path.isdir(cases) else d["bench"]["data"]; \
+	  json.dump(d, open(copy + "/design.json", "w"), indent=2)' $(1)
+endef
+
+$(eval $(call eco_copy,$(ECO_SOURCE),$(ECO_PATCHES),))
+$(eval $(call eco_copy,$(ECO14_SOURCE),$(ECO14_PATCHES),1.4))
 
 # the patched RTL synthesized by the same script, then the functional ECO on release 1.1's ECO database
 $(ECO_BUILD)/synth.md5: FORCE | $(ECO_SOURCE)/design.json

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from pcc_model import (PEAK_FLOOR_RESET, SYMBOL_US, THRESHOLD_RESET, Geometry, fold_frame, leader,
+from pcc_model import (PEAK_FLOOR_RESET, RULES, SYMBOL_US, THRESHOLD_RESET, Geometry, fold_frame, leader,
                        samples_to_words, sweep, sweep_pair, sweep_times, words_to_samples)
 from pcc_signal import noise, preamble, quantize, rotate
 
@@ -95,7 +95,7 @@ def build_samples(case, frames):
     return quantize(x)
 
 
-def looped_outcomes(i, q, case):
+def looped_outcomes(i, q, case, rule):
     """Outcome of every frame pair of the file played in a loop, over one full period."""
     g = case.geometry
     n = g.frame
@@ -111,10 +111,10 @@ def looped_outcomes(i, q, case):
             folds[key] = fold_frame(i[span], q[span], k, g)
         return folds[key]
 
-    return [sweep(fold(k), fold(k + 1), g, case.threshold, case.peak_floor).fields() for k in range(period)]
+    return [sweep(fold(k), fold(k + 1), g, case.threshold, case.peak_floor, rule).fields() for k in range(period)]
 
 
-def latency(case):
+def latency(case, rule):
     i, q = build_samples(case, LATENCY_FRAMES)
     g = case.geometry
     rows = {}
@@ -122,7 +122,7 @@ def latency(case):
         for t in sweep_times(lanes, g, 4):
             if t.first_frame + 2 > LATENCY_FRAMES:
                 break
-            r = sweep_pair(i, q, t.first_frame, g, case.threshold, case.peak_floor)
+            r = sweep_pair(i, q, t.first_frame, g, case.threshold, case.peak_floor, rule)
             if r.decided:
                 arrival_us = case.start * g.sample_period_ns / 1e3
                 rows[lanes] = (t.index, t.first_frame, r.fields(), (t.result_us - arrival_us) / SYMBOL_US,
@@ -135,17 +135,17 @@ def hex_lines(values, digits):
     return "".join(f"{int(v):0{digits}x}\n" for v in values)
 
 
-def write_case(case, folder):
+def write_case(case, folder, rule):
     g = case.geometry
     i, q = build_samples(case, case.frames)
     words = samples_to_words(i, q, case.full)
     check_i, check_q = words_to_samples(words, case.full)
     assert (check_i == i).all() and (check_q == q).all()
 
-    first = sweep_pair(i, q, 0, g, case.threshold, case.peak_floor)
+    first = sweep_pair(i, q, 0, g, case.threshold, case.peak_floor, rule)
     same = 0
     if case.stationary:
-        outcomes = looped_outcomes(i, q, case)
+        outcomes = looped_outcomes(i, q, case, rule)
         same = int(all(o == outcomes[0] for o in outcomes))
         assert outcomes[0] == first.fields()
 
@@ -158,7 +158,7 @@ def write_case(case, folder):
 
     case.outcome = {"result": first, "same": same, "lines": len(words)}
     if case.latency:
-        case.outcome["latency"] = latency(case)
+        case.outcome["latency"] = latency(case, rule)
 
 
 def describe_signal(case):
@@ -353,12 +353,13 @@ def write_readme(cases, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=CASES)
+    parser.add_argument("--rule", choices=RULES, default="1.3")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     cases = case_list()
     for case in cases:
-        write_case(case, args.out)
+        write_case(case, args.out, args.rule)
         print(f"{case.name:28s} {describe_result(case.outcome['result'], case):68s} later {case.outcome['same']}")
 
     with open(os.path.join(args.out, "cases.txt"), "w") as f:

@@ -16,6 +16,11 @@ Q_LIMIT = 1 << 14
 THRESHOLD_RESET = 0x180
 PEAK_FLOOR_RESET = 0x400
 
+# decision rules by release: 1.4 also needs the two fold magnitudes at a code's peak within a factor of
+# BALANCE of each other
+RULES = ("1.3", "1.4")
+BALANCE = 2
+
 PLL_PERIOD_NS = 0.943
 ADC_PERIOD_NS = 1e3 / 499.2
 SYMBOL_US = 508 / 499.2
@@ -210,6 +215,7 @@ class CodeStats:
     count: int
     q: int
     passed: bool
+    balanced: bool = False
 
 
 @dataclass
@@ -240,10 +246,15 @@ def code_scores(fold_a, fold_b, code, geometry):
     ma = magnitude(a_i, a_q)[phases, offsets]
     mb = magnitude(b_i, b_q)[phases, offsets]
     assert ma.max() < MAG_LIMIT and mb.max() < MAG_LIMIT
-    return ma * mb, phases, offsets
+    return ma * mb, phases, offsets, balance(ma, mb)
 
 
-def cfar(scores, phases, offsets, code, threshold, peak_floor):
+def balance(ma, mb):
+    return (ma <= BALANCE * mb) & (mb <= BALANCE * ma)
+
+
+def cfar(scores, phases, offsets, code, threshold, peak_floor, balanced=None, rule="1.3"):
+    assert rule in RULES
     assert scores.max() < SCORE_LIMIT
     best = int(np.argmax(scores))
     peak = int(scores[best])
@@ -255,16 +266,21 @@ def cfar(scores, phases, offsets, code, threshold, peak_floor):
     q = 16 * count * peak // total if total else 0
     assert q < Q_LIMIT
     passed = q > threshold and peak >= peak_floor
-    return CodeStats(code, peak, int(phases[best]), int(offsets[best]), total, count, q, passed)
+
+    # the peak tracker starts at zero with the bit clear and moves only to a higher score
+    even = bool(balanced[best]) if balanced is not None and peak > 0 else False
+    if rule == "1.4":
+        passed = passed and even
+    return CodeStats(code, peak, int(phases[best]), int(offsets[best]), total, count, q, passed, even)
 
 
-def sweep(fold_a, fold_b, geometry, threshold=THRESHOLD_RESET, peak_floor=PEAK_FLOOR_RESET):
+def sweep(fold_a, fold_b, geometry, threshold=THRESHOLD_RESET, peak_floor=PEAK_FLOOR_RESET, rule="1.3"):
     """fold_a holds the folds of both PRFs of the older frame, fold_b those of the newer."""
     stats = []
     for code in range(1, 25):
         prf = geometry.length(code)
-        scores, phases, offsets = code_scores(fold_a[prf], fold_b[prf], code, geometry)
-        stats.append(cfar(scores, phases, offsets, code, threshold, peak_floor))
+        scores, phases, offsets, balanced = code_scores(fold_a[prf], fold_b[prf], code, geometry)
+        stats.append(cfar(scores, phases, offsets, code, threshold, peak_floor, balanced, rule))
 
     winner = choose(stats)
     return SweepResult(stats, winner is not None, winner)
@@ -283,10 +299,10 @@ def choose(stats):
     return None
 
 
-def sweep_pair(i, q, first, geometry, threshold=THRESHOLD_RESET, peak_floor=PEAK_FLOOR_RESET):
+def sweep_pair(i, q, first, geometry, threshold=THRESHOLD_RESET, peak_floor=PEAK_FLOOR_RESET, rule="1.3"):
     fold_a = fold_stream(i, q, first, geometry)
     fold_b = fold_stream(i, q, first + 1, geometry)
-    return sweep(fold_a, fold_b, geometry, threshold, peak_floor)
+    return sweep(fold_a, fold_b, geometry, threshold, peak_floor, rule)
 
 
 # schedule
