@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from pcc_model import (PEAK_FLOOR_RESET, RULES, SYMBOL_US, THRESHOLD_RESET, Geometry, fold_frame, leader,
+from pcc_model import (BALANCE, PEAK_FLOOR_RESET, RULES, SYMBOL_US, THRESHOLD_RESET, Geometry, fold_frame, leader,
                        samples_to_words, sweep, sweep_pair, sweep_times, words_to_samples)
 from pcc_signal import noise, preamble, quantize, rotate
 
@@ -44,9 +44,9 @@ class Case:
         return Geometry(self.full, self.fold_symbols)
 
 
-def case_list():
+def case_list(rule="1.3"):
     nf = 1016
-    return [
+    cases = [
         Case("full_code03", True, "length-31 code", frames=124, code=3, phase=5, offset=7),
         Case("full_code06", True, "length-31 code", frames=124, code=6, phase=29, offset=22),
         Case("full_code09", True, "length-127 code", code=9, phase=100, offset=3),
@@ -78,6 +78,26 @@ def case_list():
              code=12, phase=40, offset=2, start=2 * nf, stationary=False, latency=True),
         Case("full_midpair_code02", True, "strong length-31 code arriving at the middle of the pair", code=2,
              phase=20, offset=30, amplitude=15.0, start=nf, stationary=False),
+    ]
+    if rule == "1.4":
+        cases += balance_cases()
+    return cases
+
+
+def balance_cases():
+    return [
+        Case("full_wrong_code", True, "length-127 code arriving in frame 1, another code under release 1.3",
+             code=11, phase=65, offset=2, start=1404, stationary=False, latency=True),
+        Case("full_wrong_offset", True, "length-127 code arriving in frame 1, a wrong offset under release 1.3",
+             code=14, phase=3, offset=2, start=1100, stationary=False, latency=True),
+        Case("listen_wrong_offset", False, "length-31 code arriving in frame 1, a wrong phase under release 1.3",
+             code=1, phase=6, offset=12, amplitude=15.0, start=736, stationary=False, latency=True),
+        Case("listen_wrong_code", False, "length-127 code arriving in frame 1, another code under release 1.3",
+             code=16, phase=33, offset=2, start=670, stationary=False, latency=True),
+        Case("full_wrong_prf", True, "length-127 code arriving in frame 1, a length-31 code under release 1.3",
+             code=22, phase=16, offset=3, amplitude=15.0, start=1084, stationary=False, latency=True),
+        Case("full_weak_code11", True, "weak length-127 code, Q within the range of THRESHOLD", code=11, phase=63,
+             offset=5, amplitude=2.0),
     ]
 
 
@@ -157,6 +177,8 @@ def write_case(case, folder, rule):
         f.write(hex_lines(expect, 8))
 
     case.outcome = {"result": first, "same": same, "lines": len(words)}
+    if rule != "1.3":
+        case.outcome["release_1_3"] = sweep_pair(i, q, 0, g, case.threshold, case.peak_floor, "1.3")
     if case.latency:
         case.outcome["latency"] = latency(case, rule)
 
@@ -191,8 +213,29 @@ def describe_q(r):
     return f"{top.q} (code {top.code}), {q_next}"
 
 
+def describe_error(r, case):
+    w = r.winner
+    if (w.code <= 8) != (case.code <= 8):
+        return "a code of the other PRF"
+    if w.code != case.code:
+        return "another code of the same PRF"
+    return "the code sent at a wrong phase or offset"
+
+
+def describe_change(r, case):
+    if not wrong_code(r, case):
+        return describe_result(r)
+    return f"{describe_result(r)}, {describe_error(r, case)}"
+
+
+def changed(case):
+    earlier = case.outcome.get("release_1_3")
+    return earlier is not None and earlier.result != case.outcome["result"].result
+
+
 def notes(cases):
     text = ""
+    unbalanced = []
     for case in cases:
         r = case.outcome["result"]
         top, q_next = leader(r.codes)
@@ -205,19 +248,42 @@ def notes(cases):
             note = (f"In ``{case.name}`` code {top.code} has the highest Q ({top.q}) and passes the threshold, "
                     f"but the next Q of {q_next} leaves it short of the margin, so no decision is made.")
         else:
+            if top.q > case.threshold and top.peak >= case.peak_floor and not top.passed:
+                unbalanced.append(f"``{case.name}``")
             continue
+        text += "\n" + textwrap.fill(note, 104) + "\n"
+
+    if unbalanced:
+        names = " and ".join([", ".join(unbalanced[:-1]), unbalanced[-1]] if len(unbalanced) > 1 else unbalanced)
+        note = (f"In {names} the code with the highest Q clears THRESHOLD and PEAK_FLOOR, but its two fold "
+                f"magnitudes at the peak differ by more than a factor of {BALANCE}, so it does not pass and no "
+                f"decision is made.")
         text += "\n" + textwrap.fill(note, 104) + "\n"
     return text
 
 
-README_HEAD = """\
+INTRO = {
+    "1.3": """\
 Test cases
 ==========
 
 Every file in this folder, this one included, is written by ``model/gen_cases.py`` from a fixed
 seed, and ``python3 model/gen_cases.py`` rewrites them byte for byte. Each case is an ADC stream and
 the result that the reference model (``model/pcc_model.py``) gives for the first sweep after a restart.
+""",
+    "1.4": f"""\
+Test cases of release 1.4
+=========================
 
+Every file in this folder, this one included, is written by ``model/gen_cases.py`` from a fixed
+seed, and ``python3 model/gen_cases.py --rule 1.4`` rewrites them byte for byte. Each case is an ADC
+stream and the result that the reference model (``model/pcc_model.py``) gives for the first sweep after
+a restart under the decision rule of release 1.4: a code passes only if its Q and peak clear THRESHOLD
+and PEAK_FLOOR and the magnitudes of its two folds at the peak are within a factor of {BALANCE} of each other.
+""",
+}
+
+README_HEAD = """
 ADC stream
 ----------
 
@@ -299,6 +365,31 @@ highest Q of the other 23 codes. A decision marked "not the code sent" is what t
 and CFAR give for that stream, and the RTL must give the same.
 """
 
+Q_NOTE = """
+Q is the peak-to-mean ratio of a code in units of 1/16, as the CFAR computes it, and the next Q is the
+highest Q of the other 23 codes.
+"""
+
+BALANCE_HEAD = """
+Cases of release 1.4
+--------------------
+
+``full_weak_code11`` is a weak preamble present from sample 0 that both rules decide with a Q of at most
+0xFFF, so that THRESHOLD can be set at and just below the decided code's Q. The other new cases start
+inside the pair that the first sweep reads, where release 1.3's rule decides wrongly. Fold A holds little
+or none of the preamble there, so the code that release 1.3 decides fails the balance test under release
+1.4's rule; it still has the highest Q, no other code can lead it by the margin, and the sweep decides
+nothing. The table lists every case whose first sweep differs between the two rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.3
+     - Release 1.4
+     - Highest Q, next Q
+"""
+
 
 LATENCY_HEAD = """
 Decision latency
@@ -321,8 +412,8 @@ periods of 1.0176 us. The decision is the same for every N_CORR unless stated.
 """
 
 
-def write_readme(cases, folder):
-    text = README_HEAD
+def write_readme(cases, folder, rule):
+    text = INTRO[rule] + README_HEAD
     for case in cases:
         o = case.outcome
         later = "same" if o["same"] else "not checked"
@@ -330,8 +421,14 @@ def write_readme(cases, folder):
                  f"     - {case.fold_symbols}\n"
                  f"     - {case.frames}\n     - {describe_signal(case)}\n     - {describe_result(o['result'], case)}\n"
                  f"     - {describe_q(o['result'])}\n     - {later}\n")
-    text += WRONG_NOTE
+    text += WRONG_NOTE if any(wrong_code(c.outcome["result"], c) for c in cases) else Q_NOTE
     text += notes(cases)
+    if rule == "1.4":
+        text += BALANCE_HEAD
+        for case in filter(changed, cases):
+            o = case.outcome
+            text += (f"   * - ``{case.name}``\n     - {describe_change(o['release_1_3'], case)}\n"
+                     f"     - {describe_change(o['result'], case)}\n     - {describe_q(o['result'])}\n")
     text += LATENCY_HEAD
     for case in cases:
         rows = case.outcome.get("latency")
@@ -357,14 +454,23 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    cases = case_list()
+    cases = case_list(args.rule)
     for case in cases:
         write_case(case, args.out, args.rule)
         print(f"{case.name:28s} {describe_result(case.outcome['result'], case):68s} later {case.outcome['same']}")
 
     with open(os.path.join(args.out, "cases.txt"), "w") as f:
         f.write("".join(f"{c.name} {c.outcome['lines']}\n" for c in cases))
-    write_readme(cases, args.out)
+    write_readme(cases, args.out, args.rule)
+
+    if args.rule != "1.3":
+        new = {c.name for c in balance_cases()}
+        print(f"\n{'case':28s} {'release 1.3':68s} {'release ' + args.rule:68s} top Q, next Q")
+        for case in cases:
+            if case.name in new or changed(case):
+                o = case.outcome
+                print(f"{case.name:28s} {describe_result(o['release_1_3'], case):68s} "
+                      f"{describe_result(o['result'], case):68s} {describe_q(o['result'])}")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from pcc_codes import CODE_TEXT, chips
-from pcc_model import (CodeStats, Geometry, active_cells, cfar, chain_steps, choose, correlate, fold_frame,
+from pcc_model import (CodeStats, Geometry, active_cells, balance, cfar, chain_steps, choose, correlate, fold_frame,
                        fold_words, hypothesis_order, leader, magnitude, samples_to_words, scheduled_hypotheses, sweep,
                        sweep_cycles, sweep_cycles_formula, sweep_pair, sweep_times, tasks, words_to_samples)
 from pcc_signal import noise, preamble, quantize, rotate
@@ -506,3 +506,110 @@ def test_sweep_times():
     t = sweep_times(4, LISTEN, 2, tail=100)
     assert t[0].result_us == pytest.approx(2 * 508 / 499.2 + 9220 / 499.2)
     assert t[1].first_frame == 19
+
+
+# balance rule of release 1.4
+
+def two_frame_preamble(geometry, code, phase, offset, amplitude_a, amplitude_b, bump=0):
+    """Clean preamble at one amplitude in frame 0 and another in frame 1; bump adds to one chip of frame 0."""
+    i, q = clean_preamble(geometry, code, phase, offset, 1)
+    n = geometry.frame
+    i[:n] *= amplitude_a
+    i[n:] *= amplitude_b
+    first = np.flatnonzero(i[:n])[0]
+    i[first] += bump * np.sign(i[first])
+    return i, q
+
+
+def test_balance_bit_is_taken_at_the_first_peak():
+    phases = np.arange(5)
+    offsets = np.zeros(5, dtype=int)
+    scores = np.array([2, 9, 4, 9, 1])
+    for balanced in ([False, True, False, False, False], [True, False, True, True, True]):
+        s = cfar(scores, phases, offsets, 1, 0, 0, np.array(balanced), rule="1.4")
+        assert (s.phase, s.balanced, s.passed) == (1, balanced[1], balanced[1])
+
+
+def test_balance_bit_is_clear_without_a_peak():
+    phases = np.arange(4)
+    offsets = np.zeros(4, dtype=int)
+    zeros = np.zeros(4, dtype=np.int64)
+    assert balance(zeros, zeros).all()
+    for rule in ("1.3", "1.4"):
+        s = cfar(zeros, phases, offsets, 1, 0, 0, balance(zeros, zeros), rule)
+        assert (s.peak, s.balanced, s.passed) == (0, False, False)
+
+
+def test_balance_rule_boundary():
+    m = np.array([1, 7, 500, 6096])
+    assert balance(2 * m, m).all() and balance(m, 2 * m).all()
+    assert not balance(2 * m + 1, m).any() and not balance(m, 2 * m + 1).any()
+    assert balance(np.array([0]), np.array([0])).all()
+    assert not balance(np.array([1]), np.array([0])).any()
+
+
+def test_unbalanced_code_passes_only_under_release_1_3():
+    phases = np.arange(4)
+    offsets = np.zeros(4, dtype=int)
+    scores = np.array([3, 7, 7, 1])
+    balanced = np.array([True, False, True, True])
+    old = cfar(scores, phases, offsets, 1, 23, 7, balanced, "1.3")
+    new = cfar(scores, phases, offsets, 1, 23, 7, balanced, "1.4")
+    assert (old.q, old.passed, old.balanced) == (24, True, False)
+    assert (new.q, new.passed, new.balanced) == (24, False, False)
+
+
+@pytest.mark.parametrize("geometry", [FULL, LISTEN])
+@pytest.mark.parametrize("amplitude_a,amplitude_b,bump,balanced", [
+    (10, 5, 0, True), (10, 5, 1, False), (5, 15, 0, False), (4, 8, 0, True), (3, 9, 0, False),
+])
+def test_fold_magnitudes_at_the_peak_decide_the_balance(geometry, amplitude_a, amplitude_b, bump, balanced):
+    code, phase, offset = 13, 50, 3
+    i, q = two_frame_preamble(geometry, code, phase, offset, amplitude_a, amplitude_b, bump)
+    old = sweep_pair(i, q, 0, geometry, rule="1.3")
+    new = sweep_pair(i, q, 0, geometry, rule="1.4")
+    peak = 64 ** 2 * amplitude_b * amplitude_a + 64 * amplitude_b * bump
+    assert old.fields() == (code, phase, offset) and old.winner.peak == peak
+    assert old.winner.balanced == balanced
+    assert new.decided == balanced
+    if balanced:
+        assert new.result == old.result and new.score == old.score
+
+
+@pytest.mark.parametrize("geometry", [FULL, LISTEN])
+def test_stationary_preambles_decide_alike_under_both_rules(geometry):
+    rng = np.random.default_rng(11)
+    for amplitude in (8, 3, 2):
+        for code in range(1, 25):
+            i, q, truth = noisy_preamble(geometry, rng, code, amplitude)
+            old = sweep_pair(i, q, 0, geometry, rule="1.3")
+            new = sweep_pair(i, q, 0, geometry, rule="1.4")
+            assert (new.result, new.score) == (old.result, old.score), (amplitude, code)
+            if amplitude == 8:
+                assert new.decided and new.fields() == truth
+
+
+@pytest.mark.parametrize("geometry", [FULL, LISTEN])
+def test_noise_alone_never_decides_under_release_1_4(geometry):
+    rng = np.random.default_rng(16)
+    for _ in range(100):
+        i, q = quantize(noise(rng, 2 * geometry.frame, 1.0))
+        assert not sweep_pair(i, q, 0, geometry, rule="1.4").decided
+
+
+def test_partial_preamble_decides_no_wrong_code_under_release_1_4():
+    rng = np.random.default_rng(15)
+    n = 2 * FULL.frame
+    wrong = {"1.3": [], "1.4": []}
+    for code, phase, offset in ((12, 40, 2), (2, 20, 30)):
+        for start in range(0, n, 16):
+            x = rotate(preamble(n, FULL, code, phase, offset, 15, start), FULL, rng.uniform(0, 2 * np.pi))
+            i, q = quantize(x + noise(rng, n, 1.0))
+            old = sweep_pair(i, q, 0, FULL, rule="1.3")
+            new = sweep_pair(i, q, 0, FULL, rule="1.4")
+            assert not new.decided or new.result == old.result
+            for rule, r in (("1.3", old), ("1.4", new)):
+                if r.decided and r.fields() != (code, phase, offset):
+                    wrong[rule].append((code, start, r.fields()))
+    assert not wrong["1.4"], f"wrong decisions for codes and starts {wrong['1.4']}"
+    assert wrong["1.3"], "the draws hold no wrong decision under release 1.3"
