@@ -337,6 +337,15 @@ def criteria(data, rows, total, grid, first_out, missed, a_min):
     ]
 
 
+TITLE = """\
+R17 tables: decision rules of releases 1.3 and 1.4 over arrival time
+====================================================================
+
+Written by model/arrival_table.py from its run, whose command is below; the file is not edited by hand.
+
+"""
+
+
 def summary(data, rows, total, early, late, chosen):
     codes = data["codes"]
     draws = data["draws"]
@@ -607,7 +616,7 @@ def main():
     with open(os.path.join(args.out, "rows.json"), "w") as f:
         json.dump(data, f, indent=1)
     with open(os.path.join(args.out, "summary.rst"), "w") as f:
-        f.write(summary(data, rows, total, early, late, data["balance_chosen"]))
+        f.write(TITLE + summary(data, rows, total, early, late, data["balance_chosen"]))
 
     print(f"{seconds / 60:.1f} min, A_min {number(a_min)}, BALANCE chosen {data['balance_chosen']}")
     for c, r, p in data_criteria(data):
