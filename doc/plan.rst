@@ -243,24 +243,50 @@ units of 1/16:
 
 ``Q = floor(16 x H x peak / sum)``, or 0 when the sum is 0
 
-``Q`` is at most ``16 x H``, so 14 bits hold it. A code passes when ``Q > THRESHOLD`` and ``peak >= PEAK_FLOOR``, so a
-silent input passes no code.
+``Q`` is at most ``16 x H``, so 14 bits hold it. A code passes when ``Q > THRESHOLD``, ``peak >= PEAK_FLOOR`` and,
+from release 1.4, the two fold magnitudes at its peak are balanced: neither is more than ``BALANCE = 2`` times the
+other (``m_A <= 2 m_B`` and ``m_B <= 2 m_A``). A silent input passes no code.
+
+The statistic unit computes the balance bit from the two magnitudes that it holds for each score and hands it on in
+step with the score. The CFAR keeps the bit beside each lane's peak, moves it with the peak, and takes it with the
+code's peak when the quarters are merged. The bit is clear while the peak is zero.
 
 The sweep decides only for the code with the highest ``Q`` (the lower code index on a tie), only if that code passes,
 and only if its ``Q`` is more than 1.5 times the highest ``Q`` of the other 23 codes (``2 x Q_top > 3 x Q_next``).
 It then reports code, PRF, phase, offset, peak and ``H``; otherwise it reports that no decision was made.
 THRESHOLD and PEAK_FLOOR are sampled at the start of each sweep.
 
-The ratio and the margin are there because of preambles that begin inside a pair. When fold A holds no preamble or
-only its first chips, every score is fold-A noise times a fold-B sum, and codes whose periodic cross-correlation with
-the true code is large can pass the threshold with peaks above the true code's. Such a sweep should decide nothing and
-leave the decision to the next one, which sees two full folds. The rule does not always achieve that. In the reference
-model, with arrival times every 16 samples across a pair and four noise draws each (508 sweeps a row, full rate, reset
-settings), the first sweep decided wrongly in 9 of 508 for code 2 at amplitude 15, 8 for code 12 at amplitude 8, 16 for
-code 12 at amplitude 15 and 11 for code 19 at amplitude 8. Most of these are the right code at a wrong phase or offset,
-for arrivals near the end of the first frame, and one was a code of the other PRF. In a smaller run (six codes,
-arrivals every 32 samples, one draw each), choosing by the highest peak, as first planned, gave 39 wrong decisions
-where the ratio and the margin gave none. The weakness is listed as open in the design review.
+The ratio, the margin and the balance are there because of preambles that begin inside a pair. When fold A holds no
+preamble or only its first chips, every score is fold-A noise times a fold-B sum. The peak then lands where the noise
+is largest next to the fold-B sum, mostly at the right code's neighbouring offset (the pulse's second sample) and
+sometimes on a code whose periodic cross-correlation with the true code is large. Such a sweep must decide nothing and
+leave the decision to the next one, which sees two full folds. A preamble in both folds gives equal magnitudes up to
+noise, while a wrong peak of this kind has a fold-A magnitude of a few hundredths to about half of fold B's, which the
+balance test rejects.
+
+.. list-table:: First sweeps over arrival time in the reference model (run record R17: all codes at amplitudes 8, 15 and 2.25 at F 1 and at amplitude 8 at F 2, F 8 and 40 ppm, both modes, arrivals every 16 x F samples, four noise draws, 110,016 sweeps)
+   :header-rows: 1
+
+   * - Rule
+     - Wrong decisions
+     - Right, at a pair's start
+     - Right, over all arrivals
+   * - Q with margin 1.5 (release 1.3)
+     - 1,352 (107 code, 25 PRF, 1,220 phase or offset)
+     - every one
+     - 65,677
+   * - Q with margin 1.5 and balance (release 1.4)
+     - 1 (phase or offset)
+     - every one
+     - 27,893
+
+The one wrong decision that remains comes from a preamble at amplitude 2.25 that starts 0.43 of the way into the
+pair, whose fold-A magnitude at the neighbouring offset is 0.56 of fold B's. BALANCE was chosen on two of the four
+noise draws; the remaining decision was found on the other two. The balance rule leaves almost every preamble that
+starts after about the middle of frame 0 to the next sweep, which decides it correctly, so the latency for those
+arrivals is the worst case over arrival time below. At amplitude 2.25 (the lowest at which every code is decided when
+the preamble fills the pair) 140 of 27,648 arrivals are decided by neither of the first two sweeps, under either rule,
+because that amplitude is at the edge of detection.
 
 Sweep length
 ~~~~~~~~~~~~
@@ -355,8 +381,8 @@ the fold, and 48 cycles of shadow loads for the first task), and its length foll
 
 At the chosen 96 correlators the listen-mode decision takes 27.2 symbol periods, 0.2 over the 27 that the requirements
 give for the planned 128, which they accept for the smaller array with its slower sweep. A preamble that starts after
-the first frame of a pair has begun can be missed by that sweep (or, rarely, misjudged, see CFAR), so the worst case
-over arrival time is about two sweeps.
+about the middle of frame 0 of a pair is left to the next sweep by the balance test (CFAR), so the worst case over
+arrival time is two sweeps, which the reference model shows for every arrival that it decides (R17).
 
 Restart
 ~~~~~~~

@@ -279,7 +279,7 @@ that arrival correctly.
      - 427, 12,803, 18
      - 0, 13,248, 0
 
-The balance rule leaves every arrival after about the first quarter of frame 0 to the second sweep: 37,784 of the
+The balance rule leaves almost every arrival after about the middle of frame 0 to the second sweep: 37,784 of the
 65,677 right first-sweep decisions of release 1.3 move there, and the second sweep decides all of them correctly. Of
 those, 14,230 came from arrivals in frame 1, where fold A held only noise, so release 1.3 decided them right by chance
 (full_arrive_frame1 and full_arrive_late are such cases).
