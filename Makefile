@@ -2,11 +2,13 @@ include tools/tools.mk
 
 BLOCK := pcc
 BUILD := build/$(BLOCK)
-# release 1.2's functional ECO layout, and release 1.3's metal-only ECO on it, which the checks, the views and the
-# picture read
+# release 1.2's functional ECO layout, release 1.3's metal-only ECO on it, and release 1.4's functional ECO on that,
+# which the checks, the views and the picture read
 ECO_BUILD := build/pcc_1_2
 METAL_ECO_BUILD := build/pcc_1_3
-RELEASE_BUILD ?= $(METAL_ECO_BUILD)
+ECO14_BUILD := build/pcc_1_4
+RELEASE_BUILD ?= $(ECO14_BUILD)
+RELEASE := 1_4
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -177,12 +179,19 @@ eco-function: eco-source
 	for lanes in 3 4 5; do $(LINT) +define+PCC_LANES=$$lanes $(ECO_RTL) $(KIT_CELLS) || exit 1; done
 	signoff run signoff/$(BLOCK)_1_2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK)_1_2.function
 
+# release 1.4's patched copy with its cases: lint and the function checks
+.PHONY: eco-function-1-4
+eco-function-1-4: eco-source-1-4
+	for lanes in 3 4 5; do $(LINT) +define+PCC_LANES=$$lanes $(ECO14_RTL) $(KIT_CELLS) || exit 1; done
+	signoff run signoff/$(BLOCK)_1_4.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK)_1_4.function
+
 # continuous integration, up to detailed placement and without routing
 ci:
 	$(MAKE) lint
 	$(MAKE) model-test
 	$(MAKE) function
 	$(MAKE) eco-function
+	$(MAKE) eco-function-1-4
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
@@ -218,10 +227,15 @@ equiv: $(BUILD)/5_place.v
 eco-xcheck: eco-source
 	$(MAKE) xcheck XCHECK_SOURCES="$(ECO_RTL) $(KIT_CELLS) $(ECO_SOURCE)/tb/xcheck_pcc.sv"
 
-# the released layout's netlist against the patched RTL, with the hints of release 1.2's synthesis
+# the four-state check on release 1.4's patched RTL
+.PHONY: eco-xcheck-1-4
+eco-xcheck-1-4: eco-source-1-4
+	$(MAKE) xcheck XCHECK_SOURCES="$(ECO14_RTL) $(KIT_CELLS) $(ECO14_SOURCE)/tb/xcheck_pcc.sv"
+
+# release 1.3's layout netlist against release 1.2's patched RTL, with the hints of release 1.2's synthesis
 .PHONY: eco-equiv
-eco-equiv: $(RELEASE_BUILD)/eco.odb
-	$(PROVE_NETLIST) $(RELEASE_BUILD)/eco.v $(ECO_BUILD)/hints $(DFT)/eco_equiv $(ECO_RTL)
+eco-equiv: $(METAL_ECO_BUILD)/eco.odb
+	$(PROVE_NETLIST) $(METAL_ECO_BUILD)/eco.v $(ECO_BUILD)/hints $(DFT)/eco_equiv $(ECO_RTL)
 
 XCHECK_SOURCES ?= $(RTL) $(KIT_CELLS) tb/xcheck_pcc.sv
 xcheck:
@@ -298,10 +312,10 @@ define eco_copy
 $(1)/design.json: FORCE
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp -r rtl tb $(1)/
+	cp -r rtl tb design.json $(1)/
 	for patch in $(2); do patch -s -p1 -d $(1) < $$$$patch || exit 1; done
 	$(if $(3),python3 model/gen_cases.py --rule $(3) --out $(1)/tests/cases > $(1)/cases.log)
-	python3 -c 'import json, os, sys; copy = sys.argv[1]; d = json.load(open("design.json")); \
+	python3 -c 'import json, os, sys; copy = sys.argv[1]; d = json.load(open(copy + "/design.json")); \
 	  moved = lambda p: copy + "/" + p if p.startswith(("rtl/", "tb/")) else p; \
 	  d["files"] = [moved(p) for p in d["files"]]; d["bench"]["files"] = [moved(p) for p in d["bench"]["files"]]; \
 	  cases = copy + "/tests/cases"; \
@@ -382,16 +396,18 @@ eco-1-3: $(METAL_ECO_BUILD)/eco.gds
 # on release 1.2's and release 1.3's layouts, and rows every 20 um at y = 10, 30, ..., 150 um on release 1.3's (release
 # 1.2's own 20 um feed is typed in); the files are committed, and this rewrites them
 FEED_POSITIONS := 00 10 20 30 35 39
-feeds: $(ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/eco.def
-	for layout in 1_2:$(ECO_BUILD) 1_3:$(METAL_ECO_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
+feeds: $(ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/eco.def $(ECO14_BUILD)/eco.def
+	for layout in 1_2:$(ECO_BUILD) 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
 	  for position in $(FEED_POSITIONS); do \
 	    PCC_FEED_DEF=$$folder/eco.def PCC_FEED_PITCH=40 PCC_FEED_POSITION=$$position \
 	      PCC_FEED_FILE=signoff/feed/pcc_$${release}_p$$position.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl || exit 1; \
 	  done; \
 	done
-	PCC_FEED_DEF=$(METAL_ECO_BUILD)/eco.def PCC_FEED_PITCH=20 PCC_FEED_POSITION=6.769 \
-	  PCC_FEED_FILE=signoff/feed/pcc_1_3_20um.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl
-	cp signoff/feed/pcc_1_3_p$(IR_RELEASE_POSITION).toml signoff/feed/pcc_1_3_release.toml
+	for layout in 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
+	  PCC_FEED_DEF=$$folder/eco.def PCC_FEED_PITCH=20 PCC_FEED_POSITION=6.769 \
+	    PCC_FEED_FILE=signoff/feed/pcc_$${release}_20um.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl || exit 1; \
+	  cp signoff/feed/pcc_$${release}_p$(IR_RELEASE_POSITION).toml signoff/feed/pcc_$${release}_release.toml; \
+	done
 
 # static IR of the released layout at each chip grid position and on release 1.2's 20 um grid, side by side, each
 # computing its own power first; only the positions that the integration notes allow decide the status
@@ -401,26 +417,69 @@ IR_RUNS := $(addprefix p,$(FEED_POSITIONS)) 20um
 ir-positions: $(RELEASE_BUILD)/eco.gds
 	@mkdir -p build/signoff
 	for run in $(IR_RUNS); do \
-	  { signoff run signoff/pcc_ir.toml -D layout=$(RELEASE_BUILD) -D feed=signoff/feed/pcc_1_3_$$run.toml --only ir -j 2 \
-	      --out build/signoff/ir_1_3_$$run > build/signoff/ir_1_3_$$run.log 2>&1; echo $$? > build/signoff/ir_1_3_$$run.status; } & \
+	  { signoff run signoff/pcc_ir.toml -D layout=$(RELEASE_BUILD) -D feed=signoff/feed/pcc_$(RELEASE)_$$run.toml --only ir -j 2 \
+	      --out build/signoff/ir_$(RELEASE)_$$run > build/signoff/ir_$(RELEASE)_$$run.log 2>&1; \
+	    echo $$? > build/signoff/ir_$(RELEASE)_$$run.status; } & \
 	done; wait
 	status=0; \
 	for run in $(IR_RUNS); do \
 	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(sys.argv[2] + ":", " | ".join(i["name"] + " " + i["text"] for i in d["checks"]["ir"]["items"]))' \
-	    build/signoff/ir_1_3_$$run/report.json $$run || status=1; \
-	  case " $(addprefix p,$(IR_ALLOWED)) " in *" $$run "*) [ "$$(cat build/signoff/ir_1_3_$$run.status)" = 0 ] || status=1;; esac; \
+	    build/signoff/ir_$(RELEASE)_$$run/report.json $$run || status=1; \
+	  case " $(addprefix p,$(IR_ALLOWED)) " in *" $$run "*) [ "$$(cat build/signoff/ir_$(RELEASE)_$$run.status)" = 0 ] || status=1;; esac; \
 	done; \
 	exit $$status
 
+# release 1.4: the balance rule, the patched RTL of build/eco_1_4 synthesized by the same script, then a functional
+# ECO on release 1.3's layout, whose DEF must have the MD5 that release 1.3's release run gave (runs, R16)
+BASE_ECO14_MD5 := 23759b777f1934ce55f3ba6da2567f2c
+
+$(ECO14_BUILD)/synth.md5: FORCE | $(ECO14_SOURCE)/design.json
+	@mkdir -p $(ECO14_BUILD)/logs
+	@md5sum $(ECO14_RTL) tools/synth.tcl tools/tools.mk $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO14_BUILD)/synth.v: $(ECO14_BUILD)/synth.md5
+	$(SYNTHESIZE) $(ECO14_BUILD) $(ECO14_RTL) > $(ECO14_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO14_BUILD)/logs/synth.log; false; }
+
+$(ECO14_BUILD)/eco.md5: FORCE | $(ECO14_BUILD)/synth.v $(METAL_ECO_BUILD)/eco.odb
+	@md5sum $(ECO14_BUILD)/synth.v $(METAL_ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/scan_chains.txt $(FLOW) \
+	  flow/pcc/eco_1_4_cone.tcl flow/pcc/eco_1_4.tcl $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO14_BUILD)/eco.odb: $(ECO14_BUILD)/eco.md5
+	@echo "$(BASE_ECO14_MD5)  $(METAL_ECO_BUILD)/eco.def" | md5sum --check --quiet \
+	  || { echo "eco: $(METAL_ECO_BUILD)/eco.def is not the ECO DEF of release 1.3 (MD5 $(BASE_ECO14_MD5))"; false; }
+	PCC_ECO_BUILD=$(ECO14_BUILD) $(LAYOUT) flow/pcc/eco_1_4_cone.tcl > $(ECO14_BUILD)/logs/eco_cone.log 2>&1 \
+	  || { tail -20 $(ECO14_BUILD)/logs/eco_cone.log; false; }
+	PCC_ECO_BUILD=$(ECO14_BUILD) PCC_ECO_BASE=$(METAL_ECO_BUILD) $(LAYOUT) flow/pcc/eco_1_4.tcl > $(ECO14_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -20 $(ECO14_BUILD)/logs/eco.log; false; }
+	@grep "^eco:" $(ECO14_BUILD)/logs/eco.log
+
+$(ECO14_BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(ECO14_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(ECO14_BUILD)
+
+$(ECO14_BUILD)/eco.gds: $(ECO14_BUILD)/eco.odb $(ECO14_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(ECO14_BUILD)/eco.def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(ECO14_BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO14_BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(ECO14_BUILD)/logs/eco_gds.log; false; }
+
+.PHONY: eco-1-4 eco-equiv-1-4
+eco-1-4: $(ECO14_BUILD)/eco.gds
+
+# the routed netlist of release 1.4 against its patched RTL, with the hints of its own synthesis
+eco-equiv-1-4: $(ECO14_BUILD)/eco.odb
+	$(PROVE_NETLIST) $(ECO14_BUILD)/eco.v $(ECO14_BUILD)/hints $(ECO14_BUILD)/equiv $(ECO14_RTL)
+
 # every level from the RTL to release 1.1's routed, filled and streamed layout, release 1.2's functional ECO on it,
-# release 1.3's metal-only ECO and the views, then release 1.3's whole sign-off with its figures recorded, listen-mode
-# power, the IR of every chip grid position and the project's own scripts on the released layout; each runs, and the
-# target fails if any failed
-signoff: eco-1-3 views
+# release 1.3's metal-only ECO, release 1.4's functional ECO and the views, then release 1.4's whole sign-off with its
+# figures recorded, listen-mode power, the IR of every chip grid position and the project's own scripts on the
+# released layout; each runs, and the target fails if any failed
+signoff: eco-1-4 views
 	status=0; \
-	signoff run signoff/$(BLOCK)_1_3.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/$(BLOCK)_listen.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
-	for target in ir-positions power-units measures phase mode-switch eco-equiv eco-xcheck; do $(MAKE) $$target || status=1; done; \
+	signoff run signoff/$(BLOCK)_1_4.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(BLOCK)_listen_1_4.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
+	for target in ir-positions power-units measures phase mode-switch eco-equiv-1-4 eco-xcheck-1-4; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(RELEASE_BUILD)/eco.def SCAN_CHAINS=$(RELEASE_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) scan-flush NETLIST=$(RELEASE_BUILD)/eco.v SCAN_CHAINS=$(RELEASE_BUILD)/scan_chains.txt || status=1; \
 	exit $$status
