@@ -137,11 +137,12 @@ Second review
        preamble. Every score is then fold-A noise times a fold-B sum, and choosing the passing code with the highest
        peak decided a wrong code or PRF at up to 19 of 64 arrival times in the reference model.
      - high
-     - The sweep decides on the highest peak-to-mean ratio Q, only with a margin of 1.5 over every other code
-       (specification, CFAR). Still open: a wider model run leaves 1 to 16 wrong decisions in 508 sweeps for some
-       codes, mostly the right code at a wrong phase or offset, listed in the specification.
-     - model tests of arrival times; bench case full_midpair_code02 (decides code 5 where code 2 was sent, as the
-       model does)
+     - The sweep decides on the highest peak-to-mean ratio Q, only with a margin of 1.5 over every other code, and
+       from release 1.4 only if the two fold magnitudes at the code's peak are within a factor of 2 (specification,
+       CFAR). Release 1.3's rule left 1,352 wrong first-sweep decisions in 110,016 over arrival time; the balance rule
+       leaves 1, at amplitude 2.25, which stays listed as a weakness (R17).
+     - model run over arrival time (R17); model tests of both rules; bench cases full_midpair_code02 and the five
+       wrong-decision cases of release 1.4, which decide nothing on the patched RTL and fail on release 1.3's (R18)
 
 Faults found since
 ------------------
@@ -413,3 +414,76 @@ would fail or leave a figure untrue. The plan was changed as stated, and each ro
        and only the positions that the integration notes allow (IR_ALLOWED, all six, since no rule is needed) decide
        its status.
      - ``make ir-positions`` within ``make signoff`` on a clean checkout (R16)
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan to stop the wrong decisions of a sweep whose pair holds a preamble's start, as a functional ECO on release
+1.3's layout, was reviewed against the specification (CFAR, Statistic, Decision latency, Buffer rotation, Sweep
+length and the ECOs of releases 1.2 and 1.3), the reference model and its tests, the statistic, CFAR and search RTL,
+the bench and its cases, eco/, the Makefile, the ECO scripts and sign-off configurations, and the run records of
+releases 1.2 and 1.3, for ways in which the job would fail or leave a figure untrue. The plan was changed as stated,
+and each row names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - full_arrive_frame1 and full_arrive_late, like full_midpair_code02, have only noise in fold A, and release
+       1.3 decides them rightly by chance (Q 653 against 429, 477 against 247), so a rule that stops midpair stops
+       them too; the model's tests hold every locked case and the generator byte for byte, so a model changed in
+       place fails CI. "A preamble that starts at a frame start" also takes in frame 1's start.
+     - high
+     - The model keeps release 1.3's rule beside the new one (``rule`` argument, ``--rule`` of the generator); the
+       generator writes every release 1.4 case with the new rule into the patched copy; every case whose result
+       changes is listed with both results; the criterion is a preamble at the start of the pair's first frame; the
+       arrivals that move to the second sweep are counted.
+     - model tests of both rules and of the generator's release 1.4 cases (138 pass); the patched bench fails 9 checks
+       on release 1.3's RTL and passes on the patched RTL; the first-sweep table by arrival and the moved arrivals
+       (R17); the changed cases with both results (R18)
+   * - H2
+     - The bench's exact THRESHOLD and PEAK_FLOOR checks run only on the first case that decides with Q at most
+       0xFFF, and only midpair, frame1 and late qualify; once they decide nothing the checks never run and nothing
+       fails. The bench loads at most 8 cases a run and ignores the rest without a message.
+     - high
+     - The bench patch puts a deciding case with a small Q (full_weak_code11, Q 2142) first in its run, raises the
+       bound, and fails on any named case that is not loaded.
+     - the patched bench's log (the threshold checks of full_weak_code11 pass); the missing-case check seen failing
+       on 13 names and on an unknown name; the mutation check of signoff/pcc_1_4.toml, 29 of 30 and 14 of 20 (R18)
+   * - H3
+     - The CFAR's registers load under enables that synthesis made into clock gates; release 1.2's cone copy stops
+       at gates, traces D pins only and clocks new flops from an ungated leaf, so a new held value would load every
+       cycle and a changed enable would not be copied, and the equivalence proof would fail.
+     - high
+     - The ECO copies the cone of each changed or new gate's enable; a new register takes the gated clock of the
+       base gate whose enable it shares, or keeps its enable as a hold multiplexer; the proof runs before any timing
+       work.
+     - ``make eco-equiv-1-4`` proves the routed netlist equal to the patched RTL; the frozen check and the except list
+       of signoff/pcc_1_4.toml (R18)
+   * - H4
+     - The chains hold 1,843 or 1,844 flops, chains 2 and 3 end in the ingress and register clocks, and the
+       floorplan check allows one domain change a chain and lengths within one, so new flops only at clk_core chain
+       tails fit four flops at most.
+     - high
+     - New flops go into the clk_core segments of all eight chains, ahead of the domain change, with the lengths
+       within one; the chain table of the integration notes follows.
+     - ``make check-floorplan`` and ``make scan-flush`` on release 1.4's layout and chain list: eight chains of
+       1,845 flops, flush passes (R18); the new flops sit in chains 2, 3, 5 and 6, where their nearest clk_core flops
+       are, and 17 flops of the layout moved to other chains to even the lengths
+   * - H5
+     - At 4 and 5 lanes the last code's decision comes about three cycles before ``finish`` in the 64-cycle tail; a
+       rule that needs per-fold sums or a second division (the per-fold test that R03 rejected) breaks the finish
+       check or forces T_TAIL, the sweep figures and the latency table to change.
+     - high
+     - The balance bit comes from the magnitudes that the statistic unit already holds, one cycle behind them and
+       in step with the score, and the CFAR ANDs it into the pass test, so the CFAR's schedule and T_TAIL do not
+       change; the rule beats both rules of R03 in the model run.
+     - lint at 3, 4 and 5 lanes; the CFAR's and search unit's assertions, the finish check included, pass in every
+       bench run, and the bench's sweep figures are unchanged (25,392 and 12,728 cycles); the comparison with R03's
+       rules (R17)

@@ -700,3 +700,51 @@ and keeps the ports, netlist, clock tree, placement, pins, pin order, outline an
 of no cell added, removed, resized or moved and at most two nets routed again (VDD and VSS, which the frozen check
 counts because the new V6 arrays change them on M6). Its feed is the 40 um grid at p = 35 um, the worst position of
 the trial. The integration notes fix no position rule, because the drop is under the limit at every position run.
+
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds the balance test of the CFAR to release 1.3's routed layout as a functional ECO. The RTL, the
+testbench and the flows of releases 1.1 to 1.3 stay as released, so make rebuilds release 1.3's layout from this
+checkout, and the ECO stage (``make eco-1-4``) starts only if release 1.3's ECO DEF has the MD5 of release 1.3's
+release run. The RTL and bench changes are eco/rtl_1_4.patch and eco/bench_1_4.patch, applied with release 1.2's
+patches to a copy in build/eco_1_4/, with the bench cases that the reference model gives under the release 1.4 rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Logic
+   * - statistic, each lane
+     - ``balanced_early``, ``score_balanced`` (new, every cycle)
+     - two comparisons of one magnitude with the other doubled
+   * - CFAR, each lane
+     - ``balanced`` (new, with the peak), ``hand_balanced`` (new, with the hand-on registers)
+     - a multiplexer with the peak's
+   * - CFAR
+     - ``open_balanced`` (new, with ``open_peak``), ``top_passed`` (changed)
+     - the pass test with the bit
+
+flow/pcc/eco_1_4_cone.tcl takes the patched netlist's cones of the 13 new registers and ``top_passed`` back to
+registers and clock gates, and flow/pcc/eco_1_4.tcl builds them in the base database. A gate of the patched netlist
+is realized by a base gate or net with the same function on the same signals where one exists, found by simulating
+both netlists from 1,024 random register states, and otherwise as a new cell. A new register behind a clock gate takes
+the gated clock of the base gate whose enable has the same signature (the hand-on registers' gates for
+``hand_balanced``, ``open_peak``'s gate for ``open_balanced``); the others take the leaf of their nearest ungated
+clk_core register. The statistic unit's magnitude registers feed the block's worst setup path, into the partial
+products, so the comparators read each magnitude through a buffer of their own beside the net's driver, and new cells
+on paths under the layout's worst slack take their cell's SLVT flavour. Base cells stay locked, fill comes out only
+around the new sites, and only the nets whose pins change are routed again.
+
+The new registers are scan flops, each placed in a chain after the nearest clk_core flop, ahead of any domain change,
+and flops of the layout move between neighbouring chains until every chain holds 1,845. The selector, its AND3, the
+tree's first buffer and the clk_pll trunk keep their cells and places.
+
+The planned size, from the patched netlist against the layout before the first trial, was 304 cells added (13 flops,
+194 gates, 84 magnitude buffers and up to 13 hold buffers), 5 removed (the old pass test, read by ``top_passed``
+alone) and 573 nets routed again. The plan did not count the flops of the layout that change chains to keep the
+lengths equal, three nets each, so the goal on nets was set to 624 once the trials showed 17 such moves.
+signoff/pcc_1_4.toml signs the ECO off with the block's limits, a frozen table that starts at release 1.3's ECO DEF
+and keeps the placement, ports, pins, pin order, outline and clock tree with the new clock sinks and the removed gates
+under except, the 40 um chip grid's feed, and goals on the frozen figures.
