@@ -93,16 +93,16 @@ sign-off's +30.2 and +95.0 ps (runs, R14).
      - Hold slack (ps)
    * - func
      - SS, TT, FF
-     - +30.2, +285.6, +368.7
-     - +29.2, +19.5, +12.1
+     - +28.8, +285.2, +368.7
+     - +27.3, +19.0, +11.7
    * - listen
      - SS, TT, FF
-     - +95.1, +391.4, +552.4
-     - +29.2, +19.5, +12.1
+     - +95.0, +391.4, +552.3
+     - +27.3, +19.0, +11.7
    * - shift
      - SS, TT, FF
      - +689.8, +767.5, +808.8
-     - +29.2, +19.5, +12.1
+     - +27.3, +19.0, +11.7
 
 The timing models refer every arc to the block's clock ports, so the block's clock insertion delay is part of each
 arc. The ports' driving cell was left out of the models because it would be counted into every arc. The chip's own
@@ -662,8 +662,8 @@ because the M7 and M5 straps would then carry the block's whole current over its
      - 3% per rail, the block's own share
 
 A position p is the distance of the first M8 row above the M7 straps' south end; a grid every 40 um has p between 0
-and 40 um. Release 1.3's drop at each position and with the 20 um grid that release 1.2 required, from the IR runs of
-|run| (``make ir-positions``, run record R16):
+and 40 um. Release 1.4's drop at each position and with the 20 um grid that release 1.2 required, from the IR runs of
+|run| (``make ir-positions``, run record R18):
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +674,7 @@ and 40 um. Release 1.3's drop at each position and with the 20 um grid that rele
      - VSS
    * - 40 um, p = 0
      - 4
-     - 2.02%
+     - 2.03%
      - 1.74%
    * - 40 um, p = 10
      - 4
@@ -703,7 +703,7 @@ and 40 um. Release 1.3's drop at each position and with the 20 um grid that rele
 
 The positions were sampled, not swept: between the samples the drop follows the length of the unfed ends, which is
 longest at p = 35 to 39 um (three rows). The sign-off feeds the block at p = 35 um; the feed files are
-signoff/feed/pcc_1_3_pNN.toml, written by ``make feeds``. The chip's drop down to these points comes on top of the
+signoff/feed/pcc_1_4_pNN.toml, written by ``make feeds``. The chip's drop down to these points comes on top of the
 block's. Release 1.2, with the five straps alone, gave 3.02% to 3.59% at these positions (R15).
 
 Power by mode
@@ -727,7 +727,7 @@ at its Liberty power plus a fixed 3 mW, as the IR figure assumes, so the SRAM fi
      - clk_pll, 943 ps
      - 22.6 mW
      - 36.1 mW
-     - 58.6 mW
+     - 58.7 mW
    * - listen
      - the bench's listen run (two listen-mode cases)
      - clk_adc, 2,003 ps
@@ -735,7 +735,7 @@ at its Liberty power plus a fixed 3 mW, as the IR figure assumes, so the SRAM fi
      - 26.9 mW
      - 37.7 mW
 
-The figures are those of |run| (run record R14). Most of the block's registers are behind clock gates that open only
+The figures are those of |run| (run record R18). Most of the block's registers are behind clock gates that open only
 when they load, so the power depends on the traffic. The listen workload drives random values on ``adc_data[19:10]``,
 which listen mode does not use but the ingress registers and the FIFO carry; by an estimate (R10) these bits take
 under 0.1 mW, so a chip that holds them still saves little.

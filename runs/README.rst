@@ -251,3 +251,30 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0 router, 0 deck markers in 19 draws
      - 57,268 cells; IR 2.07% at p = 35 um
+   * - reference model over arrival time, both rules
+     - R17
+     - model/arrival_table.py
+     -
+     -
+     -
+     -
+     -
+     - 1,352 wrong first sweeps of 110,016 under release 1.3's rule, 1 under the balance rule
+   * - functional ECO, trials 1 to 9
+     - R18
+     - make eco-1-4, own timing; sign-off frozen, equiv, slack at trial 8 and 9
+     - +28.8 ps (trial 9)
+     - 0
+     - +11.7 ps
+     -
+     - 0 router
+     - 57,554 cells
+   * - release run at 4494f68 (release 1.4)
+     - R18
+     - sign-off
+     - +28.8 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0 router, 0 deck markers in 10 draws
+     - 57,554 cells; IR 2.07% at p = 35 um

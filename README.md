@@ -3,8 +3,8 @@
 Aalenian-PCC is a blind preamble-code and PRF classifier for the listen-mode receiver of a UWB combo chip. It folds
 5-bit I/Q ADC samples modulo the symbol length of both IEEE 802.15.4 HRP PRFs, correlates two consecutive folds
 against all 24 ternary preamble codes at every code phase and sample offset in an array of 96 correlator cells, and
-raises `wake` with the code, PRF, phase and score when one code's peak-to-mean ratio stands out. It is one flat block,
-`pcc`, in ASAP7: about 57,270 placed cells and six fakeram_256x64 SRAMs, with the core at 1.06 GHz from the PLL at
+raises `wake` with the code, PRF, phase and score when one code's peak-to-mean ratio stands out and the two folds agree
+at its peak. It is one flat block, `pcc`, in ASAP7: about 57,550 placed cells and six fakeram_256x64 SRAMs, with the core at 1.06 GHz from the PLL at
 full rate and at 499.2 MHz from the ADC clock in listen mode, on one layout with three modes (func, listen, shift).
 
 <img src="doc/pcc_layout.png" width="420" alt="routed pcc layout">
@@ -21,13 +21,22 @@ and the runs in [runs/](runs/).
 | 1.1 | fd3a95f | `make signoff` on a fresh clone of fd3a95f, R12 | SIGNOFF PASS (28 passed, lock compared); release bars on its layout, 29 passed | listen-mode power 37% lower: load enables in the correlator cells and clock gates from the registers' enables (R10, R11) |
 | 1.2 | d3548b6 | `make signoff` on a fresh clone of d3548b6, R14 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | a reset pulse of the specified minimum (0.10 to 0.15 ns, from the kit) or longer takes the block through its specified reset at any phase of the clocks, built as a functional ECO on release 1.1's layout (R13, R14) |
 | 1.3 | 3a90e95 | `make signoff` on a fresh clone of 3a90e95, R16 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | the 3% IR limit met on a chip grid of M8 straps every 40 um at any position (2.07% at worst) instead of every 20 um, by M7 supply straps added as a metal-only ECO on release 1.2's layout (R15, R16) |
+| 1.4 | 4494f68 | `make signoff` on a fresh clone of 4494f68, R18 | SIGNOFF PASS (29 passed, lock compared); release bars started on its layout and stopped unfinished (R18) | a sweep whose pair holds a preamble's start decides nothing instead of a wrong code, phase or offset: 1 wrong first sweep in 110,016 in the reference model instead of 1,352, by a balance test of the two folds at a code's peak, built as a functional ECO on release 1.3's layout (R17, R18) |
 
-Release 1.3 is the current release. Its layout and every figure below come from its release run: `make signoff
-THREADS=8` on a fresh clone of commit 3a90e95 with an empty `build/` and an empty home folder (runs/r16_release_1_3.rst),
-save the DRC draws of seeds 1 to 18, which ran on working builds of the same layout (DEF MD5 equal to the release
-run's, R16). The commits after 3a90e95 change documents, the recorded figures and the summary lines that `make
-ir-positions` prints, only; that target, run again at a0a9d01 on a rebuilt layout with the release run's DEF MD5,
-printed every drop of the release run (R16).
+Release 1.4 is the current release. Its layout and every figure below come from its release run: `make signoff
+THREADS=8` on a fresh clone of commit 4494f68 with an empty `build/` and an empty home folder (runs/r18_release_1_4.rst),
+save the DRC draws of other seeds, which ran on a working build whose DEF has the release run's MD5
+(73d3798233c24bda6421e8e3e740fa07), and the function checks and model run quoted from R17 and R18. The commits after
+4494f68 change documents and recorded figures only.
+
+Release 1.4 is kept as a functional ECO on release 1.3. `make eco-1-4` stops unless release 1.3's rebuilt ECO DEF
+has the MD5 of release 1.3's release run (23759b777f1934ce55f3ba6da2567f2c). The RTL and bench changes are
+eco/rtl_1_4.patch and eco/bench_1_4.patch, which `make eco-source-1-4` applies with release 1.2's patches to a copy
+in `build/eco_1_4/`, together with the bench cases that `python3 model/gen_cases.py --rule 1.4` writes; the reference
+model keeps release 1.3's rule beside the new one. flow/pcc/eco_1_4_cone.tcl and flow/pcc/eco_1_4.tcl copy the 13
+new registers and their logic into release 1.3's database with the base cells locked (291 cells added, 5 removed,
+none moved or resized), and signoff/pcc_1_4.toml signs the result off with the block's limits, a frozen table that
+starts at release 1.3's ECO DEF and goals on the frozen figures; signoff/pcc_1_3.toml still signs off release 1.3.
 
 Release 1.3 is kept as a metal-only ECO on release 1.2, which is kept as an ECO on release 1.1. `make eco-1-3` stops
 unless release 1.2's rebuilt ECO DEF has the MD5 of release 1.2's release run (c4cea3a6b9ef1d207565e448f5226e27), and
@@ -51,55 +60,76 @@ database. Release 1.0 and 1.1 were built in their own release runs (R09, R12) an
 
 | Target | Required | Measured in the release run | Source | State |
 |---|---|---|---|---|
-| Core clock, full rate | 943 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup +30.2 (SS), +285.6 (TT), +368.7 (FF) ps in func | sign-off slack | closed |
+| Core clock, full rate | 943 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | setup +28.8 (SS), +285.2 (TT), +368.7 (FF) ps in func | sign-off slack | closed |
 | Listen and shift | 2,003 ps and 10 ns | setup +95.0 ps (listen), +689.8 ps (shift) at SS | sign-off slack | closed |
-| Hold | every mode at SS and FF, 8 ps uncertainty | +12.1 ps at FF, +29.3 ps at SS, in every mode | sign-off slack | closed |
+| Hold | every mode at SS and FF, 8 ps uncertainty | +11.7 ps at FF, +27.3 ps at SS, in every mode | sign-off slack | closed |
 | Port budgets | 1,000 ps on the sample bus, 4.0 ns on the register port and wake | as specified, port skew within its limits | sign-off sdc, clocks | closed |
-| clk_core insertion | at most 350 ps from either source, func and listen | 327.2 ps from clk_pll, 315.9 ps from clk_adc (SS) | make measures | closed |
-| clk_core skew | at most 80 ps | 32.6 ps (SS, 14,331 sinks including the six SRAMs, an estimate; the 284 clock gates' pins apart) | make measures | closed |
+| clk_core insertion | at most 350 ps from either source, func and listen | 327.4 ps from clk_pll, 316.1 ps from clk_adc (SS) | make measures | closed |
+| clk_core skew | at most 80 ps | 32.6 ps (SS, 14,344 sinks including the six SRAMs, an estimate; the 284 clock gates' pins apart) | make measures | closed |
 | clk_core phase in a mode switch | none under 470 ps | 470.4 ps at the selector output (func, FF) with the layout's delays; 985.1 ps in listen; 471.5 ps in the zero-delay mode-switch simulation | make phase, make mode-switch | closed, see weaknesses |
-| Power, listen mode | standard cells at least 15% under release 1.0's 17.12 mW, and within 1% of release 1.2's 10.7549 mW (TT, listen run, clk_adc at 2,003 ps) | 10.7558 mW of standard cells (release 1.2 +0.008%, 37.2% under release 1.0); 37.69 mW with the SRAMs | sign-off power with signoff/pcc_listen.toml | closed |
-| Power, full rate | standard cells no higher than release 1.0's 35.88 mW, and within 1% of release 1.2's 22.5779 mW (TT, workload run, clk_pll at 943 ps) | 22.5796 mW of standard cells (release 1.2 +0.008%, 37.1% under release 1.0); 58.65 mW with the SRAMs | sign-off power | closed |
-| Outline | 1.3:1, 47% starting utilization | 196.7 x 150.9 um core (1.30:1), 31,868 um2 die, 47.3% at the start, 49.4% at the end | floorplan check, make measures, sign-off goals | closed |
+| Power, listen mode | standard cells at least 15% under release 1.0's 17.12 mW, and within 1% of release 1.3's 10.7558 mW (TT, listen run, clk_adc at 2,003 ps) | 10.7751 mW of standard cells (release 1.3 +0.18%, 37.1% under release 1.0); 37.71 mW with the SRAMs | sign-off power with signoff/pcc_listen_1_4.toml | closed |
+| Power, full rate | standard cells no higher than release 1.0's 35.88 mW, and within 1% of release 1.3's 22.5796 mW (TT, workload run, clk_pll at 943 ps) | 22.6203 mW of standard cells (release 1.3 +0.18%, 37.0% under release 1.0); 58.69 mW with the SRAMs | sign-off power | closed |
+| Outline | 1.3:1, 47% starting utilization | 196.7 x 150.9 um core (1.30:1), 31,868 um2 die, 47.3% at the start, 49.5% at the end | floorplan check, make measures, sign-off goals | closed |
 | PLL keep-out | 20 x 24 um at the southeast corner, no cells, no routing below M5 | as required | floorplan check | closed |
 | Pins | ADC west, clk_pll south beside the keep-out, the rest north | as required | floorplan check | closed |
 | Routing layers | M1 to M7 | signals on M2 to M7, clocks on M5 to M7, supply pins on M7 | sign-off routing, floorplan check | closed |
 | SLVT share | at most 35% of cells | 9.1% | make measures | closed |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.07% (VDD), 1.98% (VSS) on a chip grid of M8 straps of each net every 40 um at the worst of six positions (1.71% to 2.07% at the others, `make ir-positions`); 1.15% and 1.27% with M8 every 20 um | sign-off ir | closed |
-| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and seeds 1 to 18 (the budget), 68 of 336 windows each; seeds 13 to 18 ran on the layout rebuilt at 3a8d34d, whose DEF has the release run's MD5; the ECO changed 189 windows, 147 of them drawn, 42 unchecked (R16 lists them); LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | closed for the drawn windows; 42 changed windows unchecked (weaknesses) |
-| Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,187 synthesized at release 1.1, 57,268 placed logic cells) | synthesis, make measures | closed |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.07% (VDD), 1.98% (VSS) on a chip grid of M8 straps of each net every 40 um at the worst of six positions (1.71% to 2.03% at the others, `make ir-positions`); 1.15% and 1.27% with M8 every 20 um | sign-off ir | closed |
+| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and seeds 1 to 9, 68 of 336 windows each; seeds 10 to 18 of the budget not run; the ECO changed 134 windows, 115 of them drawn, 19 unchecked (R18 lists them); LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | open: 9 seeds of the budget not run, 19 changed windows unchecked |
+| Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,187 synthesized at release 1.1, 57,554 placed logic cells at release 1.4) | synthesis, make measures | closed |
 | Sweep, full rate | at most 19,100 cycles scaled to 128 | 25,392 cycles, 19,044 scaled | bench FIGURE, sign-off goals | closed |
 | Sweep, listen | at most 9,600 cycles scaled to 128 | 12,728 cycles, 9,546 scaled | bench FIGURE, sign-off goals | closed |
-| Decision latency | within 27 symbols at 128 correlators | 25.6 (full rate), 27.2 (listen) at 96 for a preamble at a frame start; worst over arrival time 52.7 in the bench's listen run against the specification's 54.2 (50.6 at full rate) | bench, reference model | open: 0.2 over at 96, accepted for the smaller array |
+| Decision latency | within 27 symbols at 128 correlators | 25.6 (full rate), 27.2 (listen) at 96 for a preamble at a frame start; worst over arrival time 53.7 in the bench's listen run against the specification's 54.2 (50.6 at full rate), the second sweep deciding every arrival that the model decides (R17) | bench, reference model | open: 0.2 over at 96, accepted for the smaller array |
 | Mode switch | a switch each way under traffic, correct decision after the second | three switches, STATUS.FULL_RATE after 60 ns each; exact code, phase, offset and score after the last | make mode-switch (zero-delay routed netlist) | closed |
-| Function | bench, coverage 90%, mutants 85% and 70% | 18 bench items pass, with release 1.2's short reset cases; 100% of lines, 99.7% of branches; 28 of 30 and 14 of 20 mutants caught | sign-off bench, coverage, mutants | closed |
-| Netlists | equal to the RTL; bench on netlists from random starts | equiv, rtl and gatesim pass against the patched RTL and its synthesis; the routed netlist is proved equal to the patched RTL | sign-off equiv, rtl, gatesim; make eco-equiv | closed |
-| Scan | eight chains, flush through every chain | 8 chains of 1,843 or 1,844 flops, flush passes | make scan-flush, floorplan check | closed |
-| Reset | no control output unknown after reset | none in 285 samples | make eco-xcheck | closed |
+| Function | bench, coverage 90%, mutants 85% and 70% | 18 bench items pass, with release 1.2's short reset cases and release 1.4's cases (nine of their checks fail on release 1.3's RTL); 100% of lines, 99.7% of branches; 29 of 30 and 14 of 20 mutants caught | sign-off bench, coverage, mutants | closed |
+| Netlists | equal to the RTL; bench on netlists from random starts | equiv, rtl and gatesim pass against the patched RTL and its synthesis; the rtl check's compare of the patched RTL with its synthesis rests on 20,000 random cycles for 78 of 44,860 points (the statistic unit's partial products), and `make eco-equiv-1-4` proves the routed netlist equal to the patched RTL in full | sign-off equiv, rtl, gatesim; make eco-equiv-1-4 | closed |
+| Scan | eight chains, flush through every chain | 8 chains of 1,845 flops (13 new scan flops in chains 2, 3, 5 and 6), flush passes | make scan-flush, floorplan check | closed |
+| Reset | no control output unknown after reset | none in 285 samples | make eco-xcheck-1-4 | closed |
 | Reset pulses | any pulse that the reset pins see takes the block through its specified reset | minimum pulses 0.10, 0.15 and 0.10 ns from the kit's limits at SS; 14 short pulse cases pass (9 of their checks fail on release 1.1's RTL) | bench reset runs, R13 | closed |
 | ECO | release 1.1's layout kept: no base cell moved or resized, changes within the planned size | 0 moved, 0 resized, 8 added (12 planned), 3 removed (6), 16 nets routed again (24); pins, pin order, outline and the clock tree kept, two new sinks listed | sign-off frozen, goals of release 1.2 (R14) | closed |
+| Functional ECO of release 1.4 | release 1.3's layout kept: no base cell moved or resized, changes within the planned size | 0 moved, 0 resized, 291 added (304 planned), 5 removed (5), 612 nets routed again (624, raised from the first plan's 573, see below); pins, pin order, outline and the clock tree kept, 13 new sinks listed | sign-off frozen, goals of release 1.4 (R18) | closed |
+| Decisions from a pair that holds a preamble's start | no wrong code, PRF, phase or offset | 1 wrong first sweep in 110,016 in the reference model (1,352 under release 1.3's rule); the bench's five wrong-decision cases and full_midpair_code02 decide nothing | reference model (R17), bench | open: 1 wrong decision on the held-out draws |
 | Metal-only ECO | release 1.2's layout kept: no cell added, removed, moved or resized; only supply metal added | 0 cells added, removed, resized or moved; 2 nets changed (VDD, VSS), none under except; frozen 17 of 17 (8 kept items, M1 to M5 with V1 to V4) | sign-off frozen, goals of release 1.3 | closed |
 | Hand-off views | GDS, netlists, LEF, Liberty, SPEF, SDC | all built and read back by `make views`; the read-back gives the sign-off's worst slack in every mode and corner (+30.2 ps in func at SS, +95.0 ps in listen; release 1.1's views read +22.7 and +92.2); the LEF's VDD and VSS pins cover all 81 added M7 pieces | make views | closed |
 
 ### What is closed and what is open
 
-Every check of the sign-off passes in func, listen and shift at SS, TT and FF, and so do the project's own scripts in
-the table. signoff/pending is empty. The DRC row is closed for the windows that the budget of 19 draws took; 42
-windows that the ECO changed were taken by none (below).
+Every check of the sign-off passes in func, listen and shift at SS, TT and FF (SIGNOFF PASS, 29 passed, in the
+release run of release 1.4), and so do the project's own scripts in the table. signoff/pending is empty. Open: the
+release bars of release 1.4 were stopped unfinished when the session ended, seeds 10 to 18 of the DRC budget did not
+run, and one wrong decision remains in the model run (below).
 
 Open items and known weaknesses:
 
-- DRC of release 1.3: the default draw and seeds 1 to 18, the budget, ran and passed. The ECO changed 189 of the 336
-  windows and 42 of them, mostly at the die's south edge (row 0, which no draw took) and west edge (column 0), were
-  taken by no draw and are unchecked (R16 lists them). The new metal there is the same 0.288 um M7 strap and via array
-  as in the 147 drawn windows.
+- Release 1.4's release bars (`signoff run signoff/pcc_1_4.toml --release`) ran on a copy of the release run's build
+  and had passed every check that had ended (lock, equiv, bench, power, clocks, sdc and others) when they were stopped
+  unfinished at the end of the session; drc, ir, mutants, gatesim, goals and the record comparison had not ended.
+- DRC of release 1.4: the default draw and seeds 1 to 9 ran and passed; seeds 10 to 18 of the budget of 18 did not
+  run. The ECO changed 134 of the 336 windows (fill moves included) and 19 of them were taken by no draw and are
+  unchecked (R18 lists them). Release 1.3's 42 unchecked windows (R16) stay unchecked.
 
 - The listen-mode decision takes 27.2 symbol periods at the chosen 96 correlators, 0.2 over the 27 stated for the
   planned 128. The requirements accept the slower sweep of a smaller array, and 96 is the size that comes nearest the
   planned 50,000 cells (R01).
-- A preamble that begins inside a pair of folds can be decided wrongly by that pair's sweep: the reference model
-  gives 1 to 16 wrong decisions in 508 sweeps for some codes (up to 3.1%), mostly the right code at a wrong phase or
-  offset (specification, CFAR; review S6).
+- The balance test leaves one wrong decision in the reference model run of R17: 1 first sweep of 110,016 (code 10 at
+  amplitude 2.25, arrival 0.43 of the way into the pair, the right code at the neighbouring offset, fold magnitudes
+  48 and 85), on the noise draws that did not choose the constant. Release 1.3's rule gave 1,352. The rule met every
+  other criterion on all four draws but one: at amplitude 2.25 (the lowest at which every code is decided when the
+  preamble fills the pair) 140 of 27,648 arrivals are decided by neither of the first two sweeps, under either rule
+  (specification, CFAR; R17).
+- The balance test leaves almost every preamble that starts after the middle of a pair's first frame to the next
+  sweep: 37,784 of release 1.3's 65,677 right first-sweep decisions in the model run move to the second sweep, which
+  decides them all. 14,230 of them came from fold A holding only noise, right by chance. The worst latency over
+  arrival stays the specified two sweeps (53.7 symbol periods in the bench's listen run against 54.2).
+- Release 1.4's frozen goal on nets routed again was set before the first trial at 573 and raised to 624 after the
+  trials showed that 17 flops of the layout must change chains to keep every chain at 1,845 (three nets each), a cost
+  that the first plan did not count; 612 nets changed, 45 of them neighbours that the router moved (R18). The 13 new
+  scan flops sit in chains 2, 3, 5 and 6, after their nearest clk_core flops, not in all eight.
+- A fault that sets the balance bit's reset value to 1 instead of 0 is caught by no bench run; it matters only while a
+  lane's peak is zero, where PEAK_FLOOR or a ratio of 0 already stops the code (R18). The bench's README (tb/, locked
+  at release 1.1) still names full_midpair_code02 as the case of the exact THRESHOLD and PEAK_FLOOR checks, which
+  release 1.4's bench runs on full_weak_code11. The patched bench takes 26 s on a lightly loaded machine and up to 48 s
+  under load, against the 40 s that the sign-off asks for and notes.
 - The selector's full-rate phases are within about 1 ps of 470 ps (470.4 ps low at FF at the narrowest). They assume a
   clk_pll port with a 50% duty cycle driven as the constraints state, so the chip's PLL must hold each phase within
   0.4 ps of half the period (integration notes, Clocks; review L2). At the register and SRAM clock pins the low
@@ -124,14 +154,18 @@ Open items and known weaknesses:
 - Two mutants of 30 over all modules and 6 of 20 in control logic survive the bench, the survivors of release 1.1
   (tb/README.rst lists them with the reason each changes nothing that the interface specification fixes; 19 and 94
   were traced in simulation at release 1.2). The control figure is at its bar of 14.
-- The clock gates' timing margins are narrower than release 1.0's: setup in func at SS is +30.2 ps (+52.9 at 1.0,
-  +25 allowed), and hold at FF +12.1 ps against a floor of +10.
+- The timing margins are narrower than release 1.0's: setup in func at SS is +28.8 ps (+52.9 at 1.0, +30.2 at 1.3,
+  +25 allowed), on the statistic unit's magnitude into its partial products, which one of release 1.4's buffers loads,
+  and hold at FF +11.7 ps (on a new scan hop) against a floor of +10.
 
 The RTL is frozen at commit f8e7df7 (the crossing toggles take a reset). Any later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message. Release 1.1 changed the correlator cell after the
 freeze, for its load enables, with the power report of R10 as the reason (commit 4ac8970); the mutation check ran on
 the changed RTL before it landed. Release 1.2 leaves the RTL as released and changes it only through
-eco/rtl_1_2.patch, whose commit (df163e9) names the failing cases that are its reason.
+eco/rtl_1_2.patch, whose commit (df163e9) names the failing cases that are its reason. Release 1.4 changes it only through
+eco/rtl_1_4.patch (commit 1da9a49), whose reason is the wrong decisions of the model rows in R17 and the bench case
+full_midpair_code02 (code 5 decided where code 2 was sent); that commit's message names the rule but not those rows,
+which R17 and R18 give.
 
 The bench's model of the SRAM is the sign-off command's corrected one; the project's own netlist simulations use
 tests/models/fakeram_256x64.v, because the kit's Verilog model ORs each write into the old word. The sweep's shadow
@@ -147,23 +181,24 @@ The test command, which CI runs through `.ci/run`, is:
 
 It lints the RTL at 96, 128 and 160 correlators, runs the reference model's tests, runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants) of release 1.1 (signoff/pcc_1_1.toml), applies the patches of
-eco/ to a copy and runs the same checks of release 1.2 (signoff/pcc_1_2.toml, `make eco-function`), synthesizes, takes
+eco/ to a copy and runs the same checks of release 1.2 (signoff/pcc_1_2.toml, `make eco-function`) and of release 1.4
+with its cases (signoff/pcc_1_4.toml, `make eco-function-1-4`), synthesizes, takes
 the layout through scan stitching and detailed placement, runs `signoff run --early` on the placed DEF, proves the
 placed netlist equal to the RTL, and holds the layout to the floorplan and scan targets.
 
 `make signoff` rebuilds release 1.1's database from a clean checkout to the routed, filled and streamed layout, ECO
-included, checks its MD5, runs release 1.2's functional ECO on it (`make eco-1-2`), checks the MD5 of that ECO's DEF,
-runs release 1.3's metal-only ECO (`make eco-1-3`), builds the hand-off views from the new layout (`make views`), runs
-release 1.3's whole sign-off with `--record` (signoff/pcc_1_3.toml), its listen-mode power check (`signoff run
-signoff/pcc_listen.toml --only power`, which takes the bench's listen run as its workload), the IR runs of six
-positions of the 40 um chip grid and of the 20 um grid side by side (`make ir-positions`), and the project's own
-scripts on the new layout: `make power-units` (both power checks by unit and kind, with the registers' clock pins
-apart), `make measures` (clk_core insertion and skew, utilization, SLVT share), `make phase` (the narrowest clk_core
-phase), `make mode-switch`, `make eco-equiv` (the routed netlist against the patched RTL), `make eco-xcheck`, `make
-check-floorplan` and `make scan-flush` on the new layout and its chain list. The release run took 2 hours 11 minutes
-on 8 threads, with DRC draws of other seeds sharing the machine. `make views` writes the GDS, the netlists, the LEF
-abstract, the Liberty models, the SPEF and the standalone constraints of each mode and corner into
-build/pcc_1_3/views/ (integration notes, Delivered views).
+included, checks its MD5, runs release 1.2's functional ECO (`make eco-1-2`) and release 1.3's metal-only ECO (`make
+eco-1-3`), checking the MD5 of each ECO's DEF, runs release 1.4's functional ECO (`make eco-1-4`), builds the hand-off
+views from the new layout (`make views`), runs release 1.4's whole sign-off with `--record` (signoff/pcc_1_4.toml),
+its listen-mode power check (`signoff run signoff/pcc_listen_1_4.toml --only power`, which takes the bench's listen run
+as its workload), the IR runs of six positions of the 40 um chip grid and of the 20 um grid side by side (`make
+ir-positions`), and the project's own scripts on the new layout: `make power-units` (both power checks by unit and
+kind, with the registers' clock pins apart), `make measures` (clk_core insertion and skew, utilization, SLVT share),
+`make phase` (the narrowest clk_core phase), `make mode-switch`, `make eco-equiv-1-4` (the routed netlist against the
+patched RTL), `make eco-xcheck-1-4`, `make check-floorplan` and `make scan-flush` on the new layout and its chain list.
+The release run took 2 hours 58 minutes on 8 threads, with the release bars and DRC draws sharing the machine. `make views` writes the GDS, the netlists, the LEF abstract, the Liberty models, the SPEF and the
+standalone constraints of each mode and corner into build/pcc_1_4/views/ (integration notes, Delivered views).
+`python3 model/arrival_table.py` repeats the model run of R17 (17 minutes on 8 processes).
 
 The project needs the installed tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route,
 simulation, equivalence), OpenROAD, OpenSTA, KLayout, Verilator, Yosys, Python 3 with NumPy and pytest, the ASAP7
