@@ -1,5 +1,5 @@
 R17: the balance rule against wrong decisions from a pair that holds a preamble's start
-=====================================================================================
+=======================================================================================
 
 Release 1.3's CFAR lets a sweep decide wrongly when a preamble begins inside the pair of frames that the sweep reads
 (specification, CFAR; review S6). The bench case full_midpair_code02 decides code 5 where code 2 was sent. A wake with
