@@ -359,8 +359,8 @@ Release bars
 
 The release bars (``signoff run signoff/pcc_1_4.toml --release -j 6``) were started at 03:49 on a checkout of 4494f68
 with the runs/signoff.csv of the release run and a copy of the release run's build folder (ECO DEF MD5 73d37982). When
-the session had to land they had passed every check that had ended (lock, equiv, bench, power, clocks, sdc and the
-others before them), and drc, ir, mutants, gatesim, goals and the record comparison had not ended. They were stopped
+the session had to land they had passed every check that had ended (lock, equiv, bench, power, clocks, sdc, ir, drc and the
+others before them), and mutants, gatesim, goals and the record comparison had not ended. They were stopped
 unfinished, so release 1.4 has no release-bar verdict yet; they must run again on the release layout.
 
 DRC draws
