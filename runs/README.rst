@@ -276,5 +276,14 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      - 0
      - +11.7 ps
      -
-     - 0 router, 0 deck markers in 10 draws
+     - 0 router, 0 deck markers in the default draw and seeds 1 to 9
      - 57,554 cells; IR 2.07% at p = 35 um
+   * - release bars and DRC seeds 10 to 22 on release 1.4's layout
+     - R18
+     - sign-off, ``--release`` and ``--only drc``
+     - +28.8 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0 deck markers in 23 draws
+     - 57,554 cells

@@ -357,22 +357,45 @@ narrowest selector phase is still 470.4 ps (func, FF). The SLVT share stays 9.1%
 Release bars
 ------------
 
-The release bars (``signoff run signoff/pcc_1_4.toml --release -j 6``) were started at 03:49 on a checkout of 4494f68
-with the runs/signoff.csv of the release run and a copy of the release run's build folder (ECO DEF MD5 73d37982). When
-the session had to land they had passed every check that had ended (lock, equiv, bench, power, clocks, sdc, ir, drc and the
-others before them), and mutants, gatesim, goals and the record comparison had not ended. They were stopped
-unfinished, so release 1.4 has no release-bar verdict yet; they must run again on the release layout.
+The release bars (``signoff run signoff/pcc_1_4.toml --release -j 8 --out build/signoff/bars``) ran from 05:42 to
+07:06 on a checkout of 4494f68 with the runs/signoff.csv of the release run and a copy of the release run's build
+folder (ECO DEF MD5 73d37982, the release GDS), alone on 8 threads beside three DRC draws of 2 threads each. An earlier
+start of the bars on the same copy was stopped unfinished. Verdict lines:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 316 s
+   PASS  equiv        6 of 6 items passed, 452 s
+   PASS  slack        72 of 72 items passed, 926 s
+   PASS  bench        18 of 18 items passed, 997 s
+   PASS  coverage     3 of 3 items passed, 1750 s
+   PASS  power        5 of 5 items passed, 2048 s
+   PASS  rtl          7 of 7 items passed, 2232 s
+   PASS  drc          3 of 3 items passed, 3486 s
+   PASS  ir           2 of 2 items passed, 3550 s
+   PASS  gatesim      24 of 24 items passed, 4118 s
+   PASS  mutants      2 of 2 items passed, 4290 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS pcc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other 17 checks passed as in the release run. Every one of the 22 recorded figures, and the two sweep goals, came
+out equal to the release run's (setup 0.028759 ns, hold 0.011689 ns, power 58.694 mW, 505,921 um of wire). The
+mutation check gave the figures and survivors of the function checks above: 29 of 30 caught over all modules (survivor 6) and 14
+of 20 in control logic (survivors 94, 97, 98, 101, 102 and 107, one more proved equivalent).
 
 DRC draws
 ---------
 
-The whole sign-off's default draw and seeds 1 to 9, each with its own output folder (``signoff run
-signoff/pcc_1_4.toml --only drc --seed N -j 2 --out ...``), ran on a layout whose DEF has the release run's MD5: the
-default draw in the release run, seeds 1 to 9 on the working build, three or four side by side, about 50 minutes
-each. Every draw passed, with no marker outside the rules that stock blocks break. Seeds 10 to 18 of the budget of 18
-did not run in this session. ``$PYTHON_EXE flow/pcc/drc_windows.py --defs build/pcc_1_3/eco.def build/pcc_1_4/eco.def
-DRAW_FOLDER...`` counts a window as changed where a cell was added, removed or moved (fill and taps included) or a net's
-routing differs between the two DEFs: 1,156 cells and 634 nets, in 134 of the 336 windows.
+The whole sign-off's default draw and seeds 1 to 22, each with its own output folder (``signoff run
+signoff/pcc_1_4.toml --only drc --seed N -j 2 --out ...``), ran on layouts whose DEF has the release run's MD5: the
+default draw in the release run, seeds 1 to 9 on the working build, and seeds 10 to 22 on the
+release run's own build folder (its GDS), three or four side by side, about 50 minutes each for seeds 1 to 9 and 41
+to 47 for seeds 10 to 22. The budget was 18 seeds, and seeds 19 to 22 ran on cores that the release bars had left
+free. Every draw passed, with no marker outside the rules
+that stock blocks break. ``$PYTHON_EXE flow/pcc/drc_windows.py --defs build/pcc_1_3/eco.def build/pcc_1_4/eco.def
+DRAW_FOLDER...`` counts a window as changed where a cell was added, removed or moved (fill and taps included) or a
+net's routing differs between the two DEFs: 1,156 cells and 634 nets, in 134 of the 336 windows.
 
 .. list-table:: DRC draws of release 1.4, markers by rule (all in rules that stock blocks break)
    :header-rows: 1
@@ -421,13 +444,85 @@ routing differs between the two DEFs: 1,156 cells and 634 nets, in 134 of the 33
      - 68
      - 42
      - LIG.LISD.S.7 64, LIG.S.4-5 5016, LIG.SDT.S.8 2, M1.S.2 5107, M4.S.3 40, M4.S.4 12, M4.S.5 1409, M5.S.5 266, V0.S.1 109, V1.S.4 4, V2.M3.AUX.2 4291, V4.M5.AUX.2 8622, V5.M6.AUX.2 6496
+   * - seed 10
+     - 68
+     - 36
+     - GATE.S.1 33, LIG.LISD.S.7 36, LIG.S.4-5 4604, LIG.SDT.S.8 2, M1.S.2 4672, M4.S.3 23, M4.S.4 9, M4.S.5 1598, M5.S.5 310, V0.S.1 114, V1.S.4 4, V2.M3.AUX.2 4258, V4.M5.AUX.2 8596, V5.M6.AUX.2 6551
+   * - seed 11
+     - 68
+     - 38
+     - GATE.S.1 11, LIG.LISD.S.7 44, LIG.S.4-5 4602, LIG.SDT.S.8 14, M1.S.2 4624, M4.S.3 24, M4.S.4 7, M4.S.5 1541, M5.S.5 270, V0.S.1 133, V1.S.4 37, V2.M3.AUX.2 3897, V4.M5.AUX.2 8006, V5.M6.AUX.2 6416
+   * - seed 12
+     - 68
+     - 40
+     - LIG.LISD.S.7 80, LIG.S.4-5 5094, LIG.SDT.S.8 2, M1.S.2 5159, M4.S.3 43, M4.S.4 11, M4.S.5 1542, M5.S.5 324, V0.S.1 109, V1.S.4 5, V2.M3.AUX.2 4186, V4.M5.AUX.2 8472, V5.M6.AUX.2 6406
+   * - seed 13
+     - 68
+     - 37
+     - GATE.S.1 22, LIG.LISD.S.7 52, LIG.S.4-5 4946, LIG.SDT.S.8 15, M1.S.2 4966, M4.S.3 38, M4.S.4 6, M4.S.5 1688, M5.S.5 318, V0.S.1 124, V1.S.4 37, V2.M3.AUX.2 4266, V4.M5.AUX.2 8692, V5.M6.AUX.2 6823
+   * - seed 14
+     - 68
+     - 32
+     - GATE.S.1 33, LIG.LISD.S.7 60, LIG.S.4-5 4829, LIG.SDT.S.8 4, M1.S.2 4887, M4.S.3 41, M4.S.4 13, M4.S.5 1717, M5.S.5 327, V0.S.1 139, V1.S.4 8, V2.M3.AUX.2 4147, V4.M5.AUX.2 8294, V5.M6.AUX.2 6729
+   * - seed 15
+     - 68
+     - 40
+     - GATE.S.1 33, LIG.LISD.S.7 16, LIG.S.4-5 4372, LIG.SDT.S.8 4, M1.S.2 4423, M4.S.3 34, M4.S.4 12, M4.S.5 1614, M5.S.5 364, V0.S.1 107, V1.S.4 9, V2.M3.AUX.2 4282, V4.M5.AUX.2 8772, V5.M6.AUX.2 6923
+   * - seed 16
+     - 68
+     - 37
+     - LIG.LISD.S.7 4, LIG.S.4-5 4691, LIG.SDT.S.8 2, M1.S.2 4799, M4.S.3 22, M4.S.4 8, M4.S.5 1558, M5.S.5 342, V0.S.1 119, V1.S.4 4, V2.M3.AUX.2 3966, V4.M5.AUX.2 8280, V5.M6.AUX.2 6970
+   * - seed 17
+     - 68
+     - 41
+     - GATE.S.1 11, LIG.LISD.S.7 84, LIG.S.4-5 5016, LIG.SDT.S.8 14, M1.S.2 5043, M4.S.3 39, M4.S.4 13, M4.S.5 1668, M5.S.5 306, V0.S.1 153, V1.S.4 36, V2.M3.AUX.2 4167, V4.M5.AUX.2 8542, V5.M6.AUX.2 6848
+   * - seed 18
+     - 68
+     - 37
+     - GATE.S.1 33, LIG.LISD.S.7 84, LIG.S.4-5 4687, LIG.SDT.S.8 14, M1.S.2 4704, M4.S.3 32, M4.S.4 9, M4.S.5 1685, M5.S.5 286, V0.S.1 154, V1.S.4 36, V2.M3.AUX.2 3904, V4.M5.AUX.2 8472, V5.M6.AUX.2 6574
+   * - seed 19
+     - 68
+     - 40
+     - GATE.S.1 22, LIG.S.4-5 4807, M1.S.2 4893, M4.S.3 18, M4.S.4 7, M4.S.5 1657, M5.S.5 341, V0.S.1 99, V2.M3.AUX.2 3990, V4.M5.AUX.2 8452, V5.M6.AUX.2 7080
+   * - seed 20
+     - 68
+     - 36
+     - GATE.S.1 33, LIG.LISD.S.7 72, LIG.S.4-5 4039, LIG.SDT.S.8 16, M1.S.2 4092, M4.S.3 27, M4.S.4 7, M4.S.5 1422, M5.S.5 244, V0.S.1 116, V1.S.4 40, V2.M3.AUX.2 3919, V4.M5.AUX.2 8054, V5.M6.AUX.2 5982
+   * - seed 21
+     - 68
+     - 38
+     - LIG.LISD.S.7 96, LIG.S.4-5 3725, LIG.SDT.S.8 4, M1.S.2 3759, M4.S.3 39, M4.S.4 12, M4.S.5 1538, M5.S.5 308, V0.S.1 151, V1.S.4 8, V2.M3.AUX.2 4109, V4.M5.AUX.2 8358, V5.M6.AUX.2 6762
+   * - seed 22
+     - 68
+     - 43
+     - LIG.LISD.S.7 20, LIG.S.4-5 4581, M1.S.2 4616, M4.S.3 37, M4.S.4 10, M4.S.5 1637, M5.S.5 292, V0.S.1 117, V2.M3.AUX.2 4143, V4.M5.AUX.2 8426, V5.M6.AUX.2 6722
 
-The ten draws took 115 of the 134 changed windows. These 19 were taken by none and are unchecked: (4,14) (5,8) (5,11)
-(5,12) (5,13) (5,14) (6,8) (6,9) (6,10) (6,11) (6,12) (6,13) (6,14) (9,5) (10,5) (11,5) (12,9) (12,10) (14,5), most of
-them in columns 5 and 6; what changed in each was not broken down.
+The 23 draws took 124 of the 134 changed windows. These 10 were taken by none and are unchecked, with what changed in
+each:
+
+.. code-block:: text
+
+   windows drawn by column: 0:3 1:2 2:7 3:13 4:14 5:13 6:2 7:14 8:15 9:14 10:15 11:14 12:14 13:14 14:13 15:14 16:15 17:14 18:13 19:13 20:11
+   not drawn (5,11): 32 cells, 30 nets: _000595_ _000950_ _000953_ _000956_ _000959_ _000960_
+   not drawn (6,8): 0 cells, 3 nets: _000481_ _000535_ _000536_
+   not drawn (6,9): 0 cells, 6 nets: _000478_ eco_1_4_net_254 eco_1_4_net_271 eco_1_4_net_273 eco_1_4_net_8_QN net3205
+   not drawn (6,10): 4 cells, 26 nets: _000639_ _014011_ _014087_ _014272_ _014273_ _014274_
+   not drawn (6,11): 0 cells, 14 nets: _000595_ _000953_ _000956_ _000959_ _000967_ _000968_
+   not drawn (6,12): 0 cells, 22 nets: _000950_ _000960_ _000971_ _000976_ _000977_ eco_1_4_buffer_net_1
+   not drawn (6,13): 0 cells, 1 nets: eco_1_4_net_277
+   not drawn (6,14): 0 cells, 1 nets: net2969
+   not drawn (9,5): 0 cells, 5 nets: _000715_ _000716_ _010160_ _010162_ net65
+   not drawn (11,5): 0 cells, 5 nets: _000716_ _000717_ _000718_ _000722_ _000723_
+
+The draws are weighted by signal wires (review G4): in 23 draws they took column 6 twice and columns 0 to 2 twelve
+times, against 13 to 15 for each column over the logic. Column 6 (x from 57.9 to 67.6 um) lies over the length-127
+SRAM column. Six of the ten unchecked windows, (6,8), (6,9) and (6,11) to (6,14), lie wholly over f64_0 or f64_1,
+which block M1 to M4, so they hold only changed nets on M5 to M7. (6,10) holds four new or moved cells in the channel
+between f64_0 and f64_1. Window (5,11) holds 32 changed cells at the
+east edge of the channel between the two SRAM columns, and (9,5) and (11,5), over the logic, only changed nets.
 
 What was not run
 ----------------
 
-Seeds 10 to 18 of the DRC budget and the end of the release bars. The window column counts the fill cells that the ECO
+The 10 changed windows that no DRC draw took. The window column counts the fill cells that the ECO
 took out and put back as changes, so the changed windows are an upper bound.

@@ -78,6 +78,7 @@ def route_points(text):
 
 
 changed = set()
+causes = collections.defaultdict(lambda: [set(), set()])
 if sys.argv[1] == "--defs":
     base_components, base_nets = read_def(sys.argv[2])
     eco_components, eco_nets = read_def(sys.argv[3])
@@ -88,14 +89,18 @@ if sys.argv[1] == "--defs":
             for place in (base_components.get(name), eco_components.get(name)):
                 if place:
                     x, y = place[1] / 1000, place[2] / 1000
-                    changed |= windows_of_box(x, y, x + 1.0, y + 0.27)
+                    for window in windows_of_box(x, y, x + 1.0, y + 0.27):
+                        changed.add(window)
+                        causes[window][0].add(name)
     nets = 0
     for name in set(base_nets) | set(eco_nets):
         if base_nets.get(name) != eco_nets.get(name):
             nets += 1
             for text in (base_nets.get(name), eco_nets.get(name)):
                 for box in route_points(text or ""):
-                    changed |= windows_of_box(*box)
+                    for window in windows_of_box(*box):
+                        changed.add(window)
+                        causes[window][1].add(name)
     print(f"changes: {cells} cells added, removed or moved, {nets} nets with other routing")
     folders = sys.argv[4:]
 else:
@@ -145,3 +150,9 @@ for folder in folders:
 unchecked = sorted(changed - set(taken))
 print(f"changed windows: {len(changed)}, drawn: {len(changed) - len(unchecked)}, not drawn: {len(unchecked)}")
 print("not drawn: " + " ".join(f"({c},{r})" for c, r in unchecked))
+drawn = collections.Counter(window[0] for window in taken)
+print("windows drawn by column: " + " ".join(f"{column}:{drawn[column]}" for column in range(columns)))
+for window in unchecked:
+    if window in causes:
+        cells, nets = causes[window]
+        print(f"not drawn ({window[0]},{window[1]}): {len(cells)} cells, {len(nets)} nets: " + " ".join(sorted(nets)[:6]))

@@ -21,13 +21,14 @@ and the runs in [runs/](runs/).
 | 1.1 | fd3a95f | `make signoff` on a fresh clone of fd3a95f, R12 | SIGNOFF PASS (28 passed, lock compared); release bars on its layout, 29 passed | listen-mode power 37% lower: load enables in the correlator cells and clock gates from the registers' enables (R10, R11) |
 | 1.2 | d3548b6 | `make signoff` on a fresh clone of d3548b6, R14 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | a reset pulse of the specified minimum (0.10 to 0.15 ns, from the kit) or longer takes the block through its specified reset at any phase of the clocks, built as a functional ECO on release 1.1's layout (R13, R14) |
 | 1.3 | 3a90e95 | `make signoff` on a fresh clone of 3a90e95, R16 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | the 3% IR limit met on a chip grid of M8 straps every 40 um at any position (2.07% at worst) instead of every 20 um, by M7 supply straps added as a metal-only ECO on release 1.2's layout (R15, R16) |
-| 1.4 | 4494f68 | `make signoff` on a fresh clone of 4494f68, R18 | SIGNOFF PASS (29 passed, lock compared); release bars started on its layout and stopped unfinished (R18) | a sweep whose pair holds a preamble's start decides nothing instead of a wrong code, phase or offset: 1 wrong first sweep in 110,016 in the reference model instead of 1,352, by a balance test of the two folds at a code's peak, built as a functional ECO on release 1.3's layout (R17, R18) |
+| 1.4 | 4494f68 | `make signoff` on a fresh clone of 4494f68, R18 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 (R18) | a sweep whose pair holds a preamble's start decides nothing instead of a wrong code, phase or offset: 1 wrong first sweep in 110,016 in the reference model instead of 1,352, by a balance test of the two folds at a code's peak, built as a functional ECO on release 1.3's layout (R17, R18) |
 
 Release 1.4 is the current release. Its layout and every figure below come from its release run: `make signoff
-THREADS=8` on a fresh clone of commit 4494f68 with an empty `build/` and an empty home folder (runs/r18_release_1_4.rst),
-save the DRC draws of other seeds, which ran on a working build whose DEF has the release run's MD5
-(73d3798233c24bda6421e8e3e740fa07), and the function checks and model run quoted from R17 and R18. The commits after
-4494f68 change documents and recorded figures only.
+THREADS=8` on a fresh clone of commit 4494f68 with an empty `build/` and an empty home folder (runs/r18_release_1_4.rst).
+The release bars ran on a copy of that build folder, and the DRC draws of other seeds on that copy and on a working
+build whose DEF has the release run's MD5 (73d3798233c24bda6421e8e3e740fa07). The function checks and the model run
+are quoted from R17 and R18. The commits after 4494f68 change documents, recorded figures and the DRC window count
+(flow/pcc/drc_windows.py) only.
 
 Release 1.4 is kept as a functional ECO on release 1.3. `make eco-1-4` stops unless release 1.3's rebuilt ECO DEF
 has the MD5 of release 1.3's release run (23759b777f1934ce55f3ba6da2567f2c). The RTL and bench changes are
@@ -75,7 +76,7 @@ database. Release 1.0 and 1.1 were built in their own release runs (R09, R12) an
 | Routing layers | M1 to M7 | signals on M2 to M7, clocks on M5 to M7, supply pins on M7 | sign-off routing, floorplan check | closed |
 | SLVT share | at most 35% of cells | 9.1% | make measures | closed |
 | Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.07% (VDD), 1.98% (VSS) on a chip grid of M8 straps of each net every 40 um at the worst of six positions (1.71% to 2.03% at the others, `make ir-positions`); 1.15% and 1.27% with M8 every 20 um | sign-off ir | closed |
-| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and seeds 1 to 9, 68 of 336 windows each; seeds 10 to 18 of the budget not run; the ECO changed 134 windows, 115 of them drawn, 19 unchecked (R18 lists them); LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | open: 9 seeds of the budget not run, 19 changed windows unchecked |
+| DRC, LVS, antennas | no marker beyond a stock block's; LVS clean | no such marker in the default draw and seeds 1 to 22 (budget 18), 68 of 336 windows each; the ECO changed 134 windows, 124 of them drawn, 10 unchecked, 6 of them over the SRAMs (R18 lists them); LVS passes; ASAP7 has no antenna rules | sign-off drc, lvs | closed, 10 changed windows unchecked |
 | Correlators | 96 to 160, nearest 50,000 placed cells | 96 (51,187 synthesized at release 1.1, 57,554 placed logic cells at release 1.4) | synthesis, make measures | closed |
 | Sweep, full rate | at most 19,100 cycles scaled to 128 | 25,392 cycles, 19,044 scaled | bench FIGURE, sign-off goals | closed |
 | Sweep, listen | at most 9,600 cycles scaled to 128 | 12,728 cycles, 9,546 scaled | bench FIGURE, sign-off goals | closed |
@@ -90,23 +91,20 @@ database. Release 1.0 and 1.1 were built in their own release runs (R09, R12) an
 | Functional ECO of release 1.4 | release 1.3's layout kept: no base cell moved or resized, changes within the planned size | 0 moved, 0 resized, 291 added (304 planned), 5 removed (5), 612 nets routed again (624, raised from the first plan's 573, see below); pins, pin order, outline and the clock tree kept, 13 new sinks listed | sign-off frozen, goals of release 1.4 (R18) | closed |
 | Decisions from a pair that holds a preamble's start | no wrong code, PRF, phase or offset | 1 wrong first sweep in 110,016 in the reference model (1,352 under release 1.3's rule); the bench's five wrong-decision cases and full_midpair_code02 decide nothing | reference model (R17), bench | open: 1 wrong decision on the held-out draws |
 | Metal-only ECO | release 1.2's layout kept: no cell added, removed, moved or resized; only supply metal added | 0 cells added, removed, resized or moved; 2 nets changed (VDD, VSS), none under except; frozen 17 of 17 (8 kept items, M1 to M5 with V1 to V4) | sign-off frozen, goals of release 1.3 | closed |
-| Hand-off views | GDS, netlists, LEF, Liberty, SPEF, SDC | all built and read back by `make views`; the read-back gives the sign-off's worst slack in every mode and corner (+30.2 ps in func at SS, +95.0 ps in listen; release 1.1's views read +22.7 and +92.2); the LEF's VDD and VSS pins cover all 81 added M7 pieces | make views | closed |
+| Hand-off views | GDS, netlists, LEF, Liberty, SPEF, SDC | all built and read back by `make views`; the read-back gives the sign-off's worst slack in every mode and corner (+28.8 ps in func at SS, +95.0 ps in listen; release 1.1's views read +22.7 and +92.2); release 1.3's LEF was compared with its 81 added M7 supply pieces (R16), and that comparison was not repeated on release 1.4's | make views | closed |
 
 ### What is closed and what is open
 
 Every check of the sign-off passes in func, listen and shift at SS, TT and FF (SIGNOFF PASS, 29 passed, in the
-release run of release 1.4), and so do the project's own scripts in the table. signoff/pending is empty. Open: the
-release bars of release 1.4 were stopped unfinished when the session ended, seeds 10 to 18 of the DRC budget did not
-run, and one wrong decision remains in the model run (below).
+release run of release 1.4), and so do the project's own scripts in the table. The release bars on its layout pass
+(SIGNOFF PASS, 30 passed, record 24 of 24). signoff/pending is empty. Open: one wrong decision remains in the model
+run, and 10 windows that the ECO changed were taken by no DRC draw (below).
 
 Open items and known weaknesses:
 
-- Release 1.4's release bars (`signoff run signoff/pcc_1_4.toml --release`) ran on a copy of the release run's build
-  and had passed every check that had ended (lock, equiv, bench, power, clocks, sdc, ir, drc and others) when they were stopped
-  unfinished at the end of the session; mutants, gatesim, goals and the record comparison had not ended.
-- DRC of release 1.4: the default draw and seeds 1 to 9 ran and passed; seeds 10 to 18 of the budget of 18 did not
-  run. The ECO changed 134 of the 336 windows (fill moves included) and 19 of them were taken by no draw and are
-  unchecked (R18 lists them). Release 1.3's 42 unchecked windows (R16) stay unchecked.
+- DRC of release 1.4: the default draw and seeds 1 to 22 (budget 18) passed. The ECO changed 134 of the 336 windows
+  (fill moves included) and 10 of them were taken by no draw and are unchecked, six of them wholly over the length-127
+  SRAMs, where the draws seldom go (R18 lists them). Release 1.3's 42 unchecked windows (R16) stay unchecked.
 
 - The listen-mode decision takes 27.2 symbol periods at the chosen 96 correlators, 0.2 over the 27 stated for the
   planned 128. The requirements accept the slower sweep of a smaller array, and 96 is the size that comes nearest the
