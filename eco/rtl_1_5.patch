@@ -8,7 +8,7 @@
    logic core_rst_n;
    logic adc_rst_in_core_n;
 -  logic reg_rst_in_core_n;
-+  logic reg_rst_seen_core_n;
++  logic reg_rst_mask_core_n;
    logic full_rate;
    logic reg_rst_n;
 -  logic core_rst_in_reg_n;
@@ -58,7 +58,7 @@
 +    .core_rst_seen_adc_n(core_rst_seen_adc_n),
 +    .core_rst_n         (core_rst_n),
 +    .adc_rst_in_core_n  (adc_rst_in_core_n),
-+    .reg_rst_seen_core_n(reg_rst_seen_core_n),
++    .reg_rst_mask_core_n(reg_rst_mask_core_n),
 +    .full_rate          (full_rate),
 +    .reg_rst_n          (reg_rst_n),
 +    .core_rst_seen_reg_n(core_rst_seen_reg_n),
@@ -78,7 +78,7 @@
      .clk              (clk_core),
      .rst_n            (core_rst_n),
 -    .reg_rst_n        (reg_rst_in_core_n),
-+    .reg_rst_n        (reg_rst_seen_core_n),
++    .reg_rst_n        (reg_rst_mask_core_n),
      .send_toggle      (send_toggle),
      .send_mode        (send_mode),
      .send_fold        (send_fold),
@@ -102,7 +102,7 @@
    output logic core_rst_n,
    output logic adc_rst_in_core_n,
 -  output logic reg_rst_in_core_n,
-+  output logic reg_rst_seen_core_n,
++  output logic reg_rst_mask_core_n,
    output logic full_rate,
  
    output logic reg_rst_n,
@@ -111,16 +111,17 @@
    output logic full_rate_reg
  );
  
-@@ -41,6 +42,8 @@
+@@ -41,6 +42,9 @@
    logic clk_adc_gated;
    logic clk_scan_gated;
    logic settled;
 +  logic reg_rst_in_core_n;
++  logic reg_rst_seen_core_n;
 +  logic core_rst_in_reg_n;
  
    // test clock muxes
    pcc_clock_mux u_adc_mux (
-@@ -176,6 +179,15 @@
+@@ -176,6 +180,15 @@
      .rst_n (core_rst_in_adc_n)
    );
  
@@ -136,7 +137,7 @@
    // core resets
    pcc_reset_sync u_rst_core (
      .clk   (clk_core),
-@@ -195,6 +207,13 @@
+@@ -195,6 +208,17 @@
      .rst_n (reg_rst_in_core_n)
    );
  
@@ -147,10 +148,14 @@
 +    .q    (reg_rst_seen_core_n)
 +  );
 +
++  // The configuration load's mask starts at the seen copy's fall and ends at the synchronizer's
++  // release. Ending it with the seen copy would mask a resend that waited while clk_core was stopped.
++  assign reg_rst_mask_core_n = reg_rst_in_core_n || reg_rst_seen_core_n;
++
    pcc_sync u_full_rate_sync (
      .clk  (clk_core),
      .rst_n(core_rst_n),
-@@ -215,6 +234,13 @@
+@@ -215,6 +239,13 @@
      .rst_n (core_rst_in_reg_n)
    );
  

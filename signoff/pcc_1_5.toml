@@ -24,9 +24,10 @@ synchronizes, and the result toggle's second stage for the third), and the three
 next-state logic (an AND3, an inverter and an AO332), which shared the FIFO pointer's clear and which a new cone \
 replaces"""
 
-# the patch from the patched netlist against the layout, with the figures of its first whole trial: 7 flops and 8
-# gates, 5 gates of the lost mark's cone new and 6 served by the layout, no hold buffer; 3 base gates removed; 37 nets
-# routed by the script, the 3 nets of the removed gates and 4 neighbours that the router moved
+# the patch from the patched netlist against the layout, with the figures of its first whole trial: 7 flops and 14
+# gates (the load mask's AND among them), 5 gates of the lost mark's cone new and 7 served by the layout, no hold
+# buffer; 3 base gates removed; 39 nets routed by the script, the 3 nets of the removed gates and 3 neighbours that
+# the router moved
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -37,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 21
 
 [[goal]]
 figure = "cells_removed"
@@ -45,4 +46,4 @@ max = 3
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 45

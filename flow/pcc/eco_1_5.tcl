@@ -170,6 +170,25 @@ foreach move $moves {
   lappend rewired [$old getNet]
 }
 
+# The core's configuration load is masked from the seen copy's fall to the reset synchronizer's release,
+# so it reads the AND of their inverted outputs in place of the seen copy's alone.
+set seen_out [[find_base u_clocks.u_rst_reg_core_seen.stage2_q*] findITerm QN]
+set sync_out [[find_base u_clocks.u_rst_reg_core.stage2_q\$_DFF_PN0_] findITerm QN]
+set mask_loads [lmap iterm [[$seen_out getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+set mask_gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] eco_1_5_gate_mask]
+set mask_net [odb::dbNet_create $block eco_1_5_net_mask]
+[$mask_gate findITerm Y] connect $mask_net
+foreach iterm $mask_loads {
+  puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [[$seen_out getNet] getName] to [$mask_net getName]"
+  $iterm disconnect
+  $iterm connect $mask_net
+}
+[$mask_gate findITerm A] connect [$sync_out getNet]
+[$mask_gate findITerm B] connect [$seen_out getNet]
+lappend touched $mask_net [$seen_out getNet] [$sync_out getNet]
+lappend rewired [$seen_out getNet]
+lappend added $mask_gate
+
 # nets of the layout that feed the cones
 foreach source $cone_sources {
   lassign $source name kind object pin
