@@ -487,3 +487,60 @@ and each row names what covers it.
      - lint at 3, 4 and 5 lanes; the CFAR's and search unit's assertions, the finish check included, pass in every
        bench run, and the bench's sweep figures are unchanged (25,392 and 12,728 cycles); the comparison with R03's
        rules (R17)
+
+Review of the release 1.5 change
+--------------------------------
+
+The change that takes other domains' resets through seen copies, as a functional ECO on release 1.4's layout, was
+reviewed once its first version had been patched and laid out, against the patched RTL, the specification (Resets and
+crossings, Functional ECO of release 1.5), the interface specification (Resets), the ECO scripts and their run, for a
+remaining register that another domain's reset masks, a reset-induced toggle change counted or loaded, a sweep or
+configuration half taken, a resend lost, and figures of the reset table that the RTL does not meet. The cases were
+worked through the patched RTL in simulation at the clocks' periods, with the window outcomes set by hand where
+zero-delay simulation cannot reach them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - In listen mode with clk_adc stopped, a register reset with the send toggle at 0: the register side resends the
+       reset configuration while clk_core is stopped. At the restart ``u_rst_reg_core`` releases at the second
+       clk_core edge and the resend's load falls at the third, where the seen copy, which alone masked the load, is
+       still low, so ``send_seen`` follows the toggle without a load and the core keeps THRESHOLD 0x2A0 while the
+       register reads 0x180. Release 1.4 loads it at the third edge.
+     - high
+     - The load's mask is the OR of the synchronizer and its seen copy, starting at the seen copy's fall and ending at
+       the synchronizer's release, both at clk_core edges.
+     - the case in simulation on the mended RTL (0, 1 and 2 writes before the reset); ``make eco-equiv-1-5`` on the
+       routed netlist; R19
+   * - V2
+     - ``rst_reg_n`` falling 30 ps before the clk_reg edge that sends a write of THRESHOLD 0x07F over 0x180: the send
+       registers sit behind two clock gates that resolve apart, so ``send_threshold`` holds 0x02C. For pulses under
+       about 7 ns in listen mode and 8 ns at full rate the core's mask has ended when the reset clears the send toggle,
+       and the core loads 0x02C for about 30 ns until the resend. Release 1.4 does the same.
+     - medium
+     - None in this release: the register side's own reset masks the send, which the change to other domains' resets
+       does not cover, and the mend (an edge-aligned copy of the register reset for the whole register side) would
+       let the port acknowledge requests for one or two cycles after ``rst_reg_n`` falls. The specification and the
+       interface specification state the case.
+     - open, README and R19
+   * - V3
+     - ``rst_reg_n`` falling in the setup window of the clk_reg edge that serves a read: ``reg_ack`` and the 32
+       ``reg_rdata`` flops resolve apart, so a read can be acknowledged with part of its data cleared, and ``wake``
+       can stay high one cycle longer.
+     - low
+     - None in this release, as V2. The interface specification's reset table states it.
+     - open, README and R19
+   * - V4
+     - A core reset released while clk_adc is stopped in listen mode: the register side's seen copy ends and its toggle
+       stages take the core's toggle before the core can clear it, and again when clk_adc restarts, so SWEEPS counts
+       two sweeps that did not happen. Release 1.4 does the same.
+     - low
+     - The integration notes require clk_adc to run while ``rst_core_n`` rises and until the core is out of reset.
+     - integration notes, Resets

@@ -467,8 +467,10 @@ Clocks
      - 300 ps
      - Low whenever stopped, and low before ``scan_mode`` falls until it has fallen.
 
-Hold uncertainty is 8 ps on every clock. clk_pll, clk_adc and clk_reg are asynchronous to each other. The chip supplies
-each clock at its port only, and the block has its own clock selector and trees.
+Hold uncertainty is 8 ps on every clock. clk_pll, clk_adc and clk_reg are asynchronous to each other. The function
+holds for any phase between them, at the periods in the table within the tolerance of their sources. Other periods,
+and so other ratios of clk_pll to clk_adc, are not supported. The chip supplies each clock at its port only, and the
+block has its own clock selector and trees.
 
 A clock gate in the core clock selector keeps its last enable while its clock is high. A clk_pll or scan_clk that
 rests high can therefore hold the core clock high and stop the core, so the resting levels above are requirements,
@@ -508,7 +510,9 @@ Resets
 through a synchronizer in its own domain, two edges of that domain's clock after the input rises. rst_adc_n is
 released on clk_adc, rst_core_n on the core clock, which runs from clk_adc during a core reset, and rst_reg_n on
 clk_reg. The resets may be asserted and released in any order, and the block needs no sequence among them. clk_pll
-need not run for any reset.
+need not run for any reset. clk_adc must run while rst_core_n rises and until the core is out of reset: the core
+clears its result toggle only at a core clock edge, and if that comes after the register side has stopped masking the
+core reset, SWEEPS counts a sweep that did not happen.
 
 Each reset input must stay low for at least its minimum pulse: 0.10 ns for ``rst_adc_n``, 0.15 ns for ``rst_core_n``
 and 0.10 ns for ``rst_reg_n`` (Aalenian-PCC interface, section Resets, which gives their derivation from the kit's
@@ -537,11 +541,11 @@ A reset of one domain alone does the following.
        selector returns to clk_adc, which keeps running through the reset, and STATUS.FULL_RATE reads 0.
      - The ingress drops ADC words during the reset. The register side keeps its contents and sends the whole
        configuration again once the core is out of reset. That switches the core back to full rate if CTRL.MODE is 1,
-       which needs clk_pll. The reset raises no decision or sweep event, and a sweep that completes in the last three
-       clk_reg cycles before it is not counted.
+       which needs clk_pll. The reset raises no decision or sweep event, and a sweep near it is counted whole or lost
+       whole (Aalenian-PCC interface, section Resets, gives the bounds).
    * - ``rst_reg_n``
-     - Every register takes its reset value at the first clk_reg edge after ``rst_reg_n`` falls, and from that edge
-       ``reg_ack`` and ``wake`` stay low.
+     - Every register takes its reset value at the first clk_reg edge after ``rst_reg_n`` falls, or at the second if
+       the fall meets the first edge's setup window, and from that edge ``reg_ack`` and ``wake`` stay low.
      - The core receives the reset configuration once the register side is out of reset. It returns to listen mode
        through a normal switch, which needs clk_pll, and restarts its folds if FOLD changed. A decision or sweep that
        completes during the register reset is lost.

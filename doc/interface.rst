@@ -238,7 +238,8 @@ Registers
 
 A decision updates RESULT and SCORE together, and sets DECIDED, only while DECIDED is clear. A decision that arrives
 while DECIDED is set is dropped and sets OVERRUN. Every completed sweep, with or without a decision, increments SWEEPS
-and updates SWEEP_CYCLES. ``wake`` is a register output, high while DECIDED and WAKE_EN are both 1.
+and updates SWEEP_CYCLES. SWEEPS and SWEEP_CYCLES of a sweep and DECIDED, RESULT and SCORE of its decision, or
+OVERRUN, are updated at the same clk_reg edge. ``wake`` is a register output, high while DECIDED and WAKE_EN are both 1.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -251,6 +252,8 @@ Where requests meet
    * - A write of 1 to DECIDED in the same cycle as a new decision
      - The clear is applied first, so the new decision is held, DECIDED stays set, ``wake`` stays high, and OVERRUN is
        not set.
+   * - A write of 1 to OVERRUN in the same cycle as a decision that is dropped
+     - The clear is applied first, so the dropped decision leaves OVERRUN set.
    * - A read of RESULT or SCORE while a decision arrives
      - A read returns the register either before or after the update, never a mix. RESULT and SCORE read in two
        accesses belong to one decision, because neither changes while DECIDED is set.
@@ -279,8 +282,13 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own clock domain, two edges after the
-reset input rises. A reset input must stay low for at least its minimum pulse below, and any pulse at or above it takes
-the block through that reset as the table states. Each minimum is the kit's pulse-width limit on the reset
+reset input rises. The domain therefore acts from the third edge of its clock after the rise, or from the second or
+the fourth if the rise meets the synchronizer's removal or recovery window at an edge. A request pending then is
+taken at that clk_reg edge and acknowledged in the cycle after it, and the first ADC word taken after ``rst_adc_n`` is
+the one at that clk_adc edge.
+
+A reset input must stay low for at least its minimum pulse below, and any pulse at or above it takes the block through
+that reset as the table states. Each minimum is the kit's pulse-width limit on the reset
 synchronizers' pins at SS, with the pulse's shrink through the input buffer under 5% OCV, and at least 40% of margin.
 
 .. list-table::
@@ -313,17 +321,31 @@ What a reset of one domain alone does:
        the sweep in progress. Registers are unaffected.
    * - ``rst_core_n``
      - Fold, sweep, CFAR and the core configuration take their reset values. The FIFO is emptied. The clock selector
-       returns to clk_adc, which keeps running through the reset.
-     - Ingress drops ADC words during the reset. The register side keeps its contents, holds the core reset until the
-       second clk_reg edge after ``rst_core_n`` rises, and then sends the whole configuration again, which switches the
-       core back to full rate if CTRL.MODE asks for it. No decision or sweep event is raised by the reset, and a sweep
-       that completes in the last three clk_reg cycles before it is not counted.
+       returns to clk_adc, which keeps running through the reset. After a pulse shorter than a clk_adc cycle at full
+       rate, or during a switch to it, the selector can still follow the request for full rate from before the reset
+       for a few clk_pll cycles. clk_core then stops once more for a few clk_adc cycles and resumes on clk_adc. The
+       folds restart a second time if an ADC word finds the FIFO full during the stop.
+     - Ingress drops ADC words from the fall until the fourth clk_adc edge after ``rst_core_n`` rises. The register side
+       keeps its contents, holds the core reset until the fourth clk_reg edge after ``rst_core_n`` rises, and then sends
+       the whole configuration again, which switches the core back to full rate if CTRL.MODE asks for it. No decision or
+       sweep event is raised by the reset. A sweep is counted whole or lost whole: SWEEPS, SWEEP_CYCLES, DECIDED, RESULT
+       and SCORE, or OVERRUN, all take it or all keep their values. Every sweep whose result is ready in the core less
+       than 0.8 clk_reg cycles (8 ns) before ``rst_core_n`` falls is lost, and every sweep whose result is ready more
+       than 2.2 cycles (22 ns) before it is counted. Between the two either can happen. The bounds allow for the reset
+       input's path to its synchronizers, which the constraints hold under 943 ps, for the clock insertion delays and
+       for a synchronizer stage that resolves late.
    * - ``rst_reg_n``
      - Every register takes its reset value at the first clk_reg edge after ``rst_reg_n`` falls, and from that edge
-       ``reg_ack`` and ``wake`` stay low until the register side is out of reset.
+       ``reg_ack`` and ``wake`` stay low until the register side is out of reset. If the fall meets the setup window
+       of that edge, each register takes its reset value at it or at the next, so a read acknowledged at it can
+       return part of its data as 0 and ``wake`` can stay high one cycle longer.
      - The core receives the reset configuration once the register side is out of reset, so it returns to listen mode
-       through a normal switch and restarts its folds if FOLD changed. A decision or sweep that completes during the
-       register reset is lost.
+       through a normal switch and restarts its folds if FOLD changed. The register side sends it at the third to sixth
+       clk_reg edge after ``rst_reg_n`` rises, and the core takes it at the third or fourth clk_core edge after. Until
+       then the core keeps the configuration that it last took, or takes that of a write still on its way, each whole.
+       If ``rst_reg_n`` falls within the setup window of the clk_reg edge at which the register side sends a
+       configuration, the core can take a mix of that configuration and the one before until the reset configuration
+       arrives. A decision or sweep that completes during the register reset is lost.
 
 The first request after any reset is served normally: a request presented in the first cycle after ``rst_reg_n`` rises
 is acknowledged once the register side is out of reset.

@@ -353,7 +353,9 @@ Decision latency
 
 The latency is counted from the start of the first of the two frames that the sweep decides on. With F = 1 a frame is
 1.0176 us, so the pair is complete after 2.035 us. The sweep starts about 60 clk_core cycles later (the last write of
-the fold, and 48 cycles of shadow loads for the first task), and its length follows.
+the fold, and 48 cycles of shadow loads for the first task), and its length follows. The latency ends in the clk_core
+cycle in which the sweep's result is ready. DECIDED, RESULT and ``wake`` follow at the fourth clk_reg edge after that
+cycle, or at the fifth if the result's toggle reaches the register side inside the setup window of the first.
 
 .. list-table:: Decision latency in symbol periods (1.0176 us), reference model, T_TAIL 64, start delay 60 cycles
    :header-rows: 1
@@ -546,9 +548,10 @@ Resets and crossings
 
 ``rst_adc_n``, ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through a reset synchronizer
 in their own domain. Only the reset synchronizers and the clock selector registers have an asynchronous reset, because
-no ASAP7 scan flop has one, and these 21 flops are left out of the scan chains, as are the eight synchronizer flops of
-the selector that run on clk_pll and clk_adc alone. Control registers, the toggles of the crossings among them, reset
-synchronously; datapath registers that are loaded before use have no reset.
+no ASAP7 scan flop has one, and these 23 flops are left out of the scan chains, as are the eight synchronizer flops of
+the selector that run on clk_pll and clk_adc alone and the seven flops that release 1.5 adds (below). Control registers,
+the toggles of the crossings among them, reset synchronously; datapath registers that are loaded before use have no
+reset.
 
 Crossings use three schemes:
 
@@ -565,23 +568,70 @@ side's pointer. Each side's reset also reaches the receiving side of every toggl
 sender's toggle without raising an event while either side is in reset. The register side sends the whole configuration
 after its own reset and after each core reset, once both are out of reset.
 
-A sending side clears its pointer or toggle at the first edge of its own clock in reset, while the receiving side's
-view of that reset ends two edges of the receiving clock after the reset input rises. For a pulse shorter than a
-cycle of the sending clock, the clear can therefore reach the receiver after its view has ended, so each receiver
-must cover the sender's first edge in reset:
+A reset synchronizer's output falls as the reset input falls, at any time against its clock. A register that such an
+output of another domain's reset clears is cleared cleanly at the next edge, but a register that it only masks (a load
+enable, an event) would take the old or the new value bit by bit when the fall meets the register's setup window.
+Logic of that kind takes the other domain's reset from a seen copy instead, a second two-flop synchronizer in its own
+clock behind the reset synchronizer, which changes only at a clock edge:
 
-- The register side's result synchronizer is held at the toggle's reset value, 0, while it sees the core reset. A
-  core reset clears the toggle within a clk_core cycle, so the first value that the synchronizer takes after the
-  reset is already 0, and the change is never counted as a sweep.
+.. list-table::
+   :header-rows: 1
+
+   * - Seen copy
+     - Clock
+     - Masks
+     - Cleared by the reset synchronizer itself
+   * - ``u_rst_core_reg_seen``
+     - clk_reg
+     - the configuration send, the result event and the result toggle's stages
+     - nothing
+   * - ``u_rst_reg_core_seen``
+     - clk_core
+     - the configuration load, with the reset synchronizer (below)
+     - nothing
+   * - ``u_rst_core_adc_seen``
+     - clk_adc
+     - the FIFO write and the lost mark
+     - the FIFO's write pointer and its read pointer synchronizer
+
+A seen copy starts two or three edges after the reset input falls and ends two edges after the reset synchronizer's
+output rises, four edges after the reset input rises. A register that it masks therefore takes a whole event, a whole
+configuration or a whole FIFO word, or none. Words that the ingress writes after the core reset falls and before the
+FIFO write follows it are never read, because the cleared pointer writes their slots again before the read side,
+itself cleared by the core reset, reaches them.
+
+The core's configuration load is masked by the OR of the register reset's seen copy and its synchronizer, so the mask
+starts at the seen copy's fall and ends at the synchronizer's release, both at clk_core edges. Ending it with the seen
+copy would mask the resend of a register reset that reached the core while clk_core was stopped (listen mode with
+clk_adc stopped), because the resend's load then comes at the third clk_core edge after the restart, when the seen
+copy is still low. The OR falls between clock edges only if a second ``rst_reg_n`` pulse falls within two clk_core
+edges of the first one's release.
+
+Within its own domain a reset synchronizer's output is used directly, also as a mask of registers that it does not
+clear. These are loaded again before use, with one exception: the register side's send registers, which the core can
+take on a change of the send toggle before the resend after the register reset. When ``rst_reg_n`` falls within the
+setup window of the clk_reg edge at which a configuration is sent, each send register can take the old or the new
+value, and the core can take that mix a few clk_core cycles later and hold it until the reset configuration arrives
+(interface specification, Resets).
+
+A sending side clears its pointer or toggle at the first edge of its own clock in reset, while the receiving side's
+view of that reset can end soon after the reset input rises. Each receiver covers the sender's first edge in reset:
+
+- The core clears its result toggle within a clk_core cycle of the reset input's fall, which can be as early as the
+  register side's reset synchronizer sees it, and the seen copy follows two or three clk_reg edges later. The
+  register side's result toggle therefore passes three stages, which the seen copy clears together with the seen
+  toggle, so the toggle reaches the compare no earlier than the mask takes effect, every stage and the core's toggle
+  are 0 once the mask has held for an edge, and the change is never counted as a sweep.
 - The FIFO's read side stays clear for two more clk_core edges after its view of ``rst_adc_n`` ends (four in all,
   3.8 ns at full rate), against the 2.0 ns in which the write side clears its pointer, so the read side never takes
   the old write pointer.
 - The write side's view of ``rst_core_n`` lasts two clk_adc cycles, which covers the read side's first clk_core edge.
-- The core's view of ``rst_reg_n`` can end before the register side's first clk_reg edge in reset, so a short
-  register reset can make the core take the configuration that it was last sent once more, which changes nothing.
+- The core's mask of ``rst_reg_n`` can end before the register side's first clk_reg edge in reset, so a short
+  register reset can make the core take the configuration that it was last sent once more, which changes nothing
+  but in the case of the send registers above.
 
-Release 1.1 lacked the first two (R13). With them, any reset pulse that the synchronizers see takes the block through
-the reset as the interface specification states, and the minimum pulses there come from the kit's pulse-width limits
+With the seen copies and these four measures, any reset pulse that the synchronizers see takes the block through the
+reset as the interface specification states, and the minimum pulses there come from the kit's pulse-width limits
 alone.
 
 Floorplan
@@ -748,3 +798,50 @@ lengths equal, three nets each, so the goal on nets was set to 624 once the tria
 signoff/pcc_1_4.toml signs the ECO off with the block's limits, a frozen table that starts at release 1.3's ECO DEF
 and keeps the placement, ports, pins, pin order, outline and clock tree with the new clock sinks and the removed gates
 under except, the 40 um chip grid's feed, and goals on the frozen figures.
+
+Functional ECO of release 1.5
+-----------------------------
+
+Release 1.5 adds the seen copies of other domains' resets and the result toggle's third stage (Resets and crossings)
+to release 1.4's routed layout as a functional ECO. Releases 1.1 to 1.4 stay as released, so make rebuilds release
+1.4's layout from this checkout, and the ECO stage (``make eco-1-5``) starts only if release 1.4's ECO DEF has the MD5
+of release 1.4's release run. The RTL change is eco/rtl_1_5.patch, applied after the patches of releases 1.2 and 1.4
+to a copy in build/eco_1_5/. The bench is release 1.4's, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Logic
+   * - clocks
+     - ``u_rst_core_reg_seen``, ``u_rst_reg_core_seen``, ``u_rst_core_adc_seen`` (new, two stages each)
+     - an inverter before each stage, and an AND of the inverted outputs of ``u_rst_reg_core`` and its seen copy for
+       the configuration load
+   * - register side
+     - ``held_late`` (new), ``held_seen`` (changed)
+     - a NOR of each one's input and the seen core reset
+   * - ingress
+     - ``lost`` (changed)
+     - its next state with the seen core reset
+   * - loads moved
+     - the send, event and result toggle logic of the register side, the core's configuration load and the FIFO write
+     - from the reset synchronizers' outputs to the seen copies, and from the second stage of the result toggle to the
+       third
+
+flow/pcc/eco_1_5_cone.tcl takes the patched netlist's cones of the seven new registers, ``held_seen`` and ``lost``
+back to registers, and flow/pcc/eco_1_5.tcl builds them in the base database by the method of release 1.2 (a base
+gate with the same cell on the same nets serves again), after moving the loads above. The FIFO's write pointer keeps
+the ingress reset synchronizer's own output, so of that output only the gate of the FIFO write moves, the one that
+also reads the ingress's valid register. In the layout the lost mark shares a gate with the pointer's clear, so it
+takes a new cone, and the three gates of its old one go. Each new flop takes the clock leaf of the base register that
+feeds it. The seven new flops are left out of the scan chains, as the reset synchronizers are, so the chains stay
+release 1.4's eight of 1,845. Base cells stay locked, fill comes out only around the new sites, and only the nets whose
+pins change are routed again.
+
+The whole trial added 21 cells (7 flops and 14 gates, 7 more gates of the lost mark's cone served by the layout),
+removed 3 and routed 39 nets again, with no hold buffer and no new SLVT cell. The frozen check counts 45 nets: the 39,
+the 3 nets of the removed gates and 3 neighbours that the router moved. signoff/pcc_1_5.toml signs the ECO off with the
+block's limits, a frozen table that starts at release 1.4's ECO DEF and keeps the placement, ports, pins, pin order,
+outline and clock tree with the new clock sinks and the removed gates under except, the 40 um chip grid's feed, and
+goals of those figures.
