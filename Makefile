@@ -2,13 +2,14 @@ include tools/tools.mk
 
 BLOCK := pcc
 BUILD := build/$(BLOCK)
-# release 1.2's functional ECO layout, release 1.3's metal-only ECO on it, and release 1.4's functional ECO on that,
-# which the checks, the views and the picture read
+# release 1.2's functional ECO layout, release 1.3's metal-only ECO on it, release 1.4's functional ECO on that, and
+# release 1.5's functional ECO on release 1.4, which the checks, the views and the picture read
 ECO_BUILD := build/pcc_1_2
 METAL_ECO_BUILD := build/pcc_1_3
 ECO14_BUILD := build/pcc_1_4
-RELEASE_BUILD ?= $(ECO14_BUILD)
-RELEASE := 1_4
+ECO15_BUILD := build/pcc_1_5
+RELEASE_BUILD ?= $(ECO15_BUILD)
+RELEASE := 1_5
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -185,13 +186,19 @@ eco-function-1-4: eco-source-1-4
 	for lanes in 3 4 5; do $(LINT) +define+PCC_LANES=$$lanes $(ECO14_RTL) $(KIT_CELLS) || exit 1; done
 	signoff run signoff/$(BLOCK)_1_4.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK)_1_4.function
 
+# release 1.5's patched copy: lint and the function checks
+.PHONY: eco-function-1-5
+eco-function-1-5: eco-source-1-5
+	for lanes in 3 4 5; do $(LINT) +define+PCC_LANES=$$lanes $(ECO15_RTL) $(KIT_CELLS) || exit 1; done
+	signoff run signoff/$(BLOCK)_1_5.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK)_1_5.function
+
 # continuous integration, up to detailed placement and without routing
 ci:
 	$(MAKE) lint
 	$(MAKE) model-test
 	$(MAKE) function
-	$(MAKE) eco-function
-	$(MAKE) eco-function-1-4
+	$(MAKE) eco-function-1-5
+	$(MAKE) eco-xcheck-1-5
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
@@ -280,6 +287,13 @@ ROUTED := $(RELEASE_BUILD)/eco.v
 mode-switch: $(ROUTED) $(DFT)/cells.v
 	tclsh tests/mode_switch/run.tcl $(ROUTED) $(DFT)/cells.v tests/models/fakeram_256x64.v build/modesw 4
 
+# resets that fall in the setup windows of the receiving clocks, on a synthesized netlist with window-aware models of
+# the flops and clock gates (RESET_NETLIST=build/pcc_1_4/synth.v runs release 1.4's, which fails); four threads
+RESET_NETLIST ?= $(ECO15_BUILD)/synth.v
+.PHONY: reset-windows
+reset-windows: $(RESET_NETLIST)
+	tclsh tests/resets/run.tcl $(RESET_NETLIST) build/resets/$(notdir $(patsubst %/,%,$(dir $(RESET_NETLIST)))) 4
+
 # power by unit and kind from a sign-off run's power check (full rate and listen), with the clock
 # pins of the registers apart
 POWER_RUNS ?= build/signoff/$(BLOCK) build/signoff/$(BLOCK)_listen
@@ -302,10 +316,14 @@ ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO14_SOURCE ?= build/eco_1_4
 ECO14_PATCHES ?= eco/rtl_1_2.patch eco/bench_1_2.patch eco/rtl_1_4.patch eco/bench_1_4.patch
 ECO14_RTL = $(patsubst rtl/%,$(ECO14_SOURCE)/rtl/%,$(RTL))
+ECO15_SOURCE ?= build/eco_1_5
+ECO15_PATCHES ?= $(ECO14_PATCHES) eco/rtl_1_5.patch
+ECO15_RTL = $(patsubst rtl/%,$(ECO15_SOURCE)/rtl/%,$(RTL))
 
-.PHONY: eco-source eco-source-1-4
+.PHONY: eco-source eco-source-1-4 eco-source-1-5
 eco-source: $(ECO_SOURCE)/design.json
 eco-source-1-4: $(ECO14_SOURCE)/design.json
+eco-source-1-5: $(ECO15_SOURCE)/design.json
 
 # copied again at every call, so that a change of the patches takes effect; what follows checks content
 define eco_copy
@@ -325,6 +343,7 @@ endef
 
 $(eval $(call eco_copy,$(ECO_SOURCE),$(ECO_PATCHES),))
 $(eval $(call eco_copy,$(ECO14_SOURCE),$(ECO14_PATCHES),1.4))
+$(eval $(call eco_copy,$(ECO15_SOURCE),$(ECO15_PATCHES),1.4))
 
 # the patched RTL synthesized by the same script, then the functional ECO on release 1.1's ECO database
 $(ECO_BUILD)/synth.md5: FORCE | $(ECO_SOURCE)/design.json
@@ -393,17 +412,17 @@ $(METAL_ECO_BUILD)/eco.gds: $(METAL_ECO_BUILD)/eco.odb $(METAL_ECO_BUILD)/klayou
 eco-1-3: $(METAL_ECO_BUILD)/eco.gds
 
 # feed points of the chip grids: M8 rows of each net every 40 um at six positions p above the M7 straps' south end,
-# on release 1.2's and release 1.3's layouts, and rows every 20 um at y = 10, 30, ..., 150 um on release 1.3's (release
-# 1.2's own 20 um feed is typed in); the files are committed, and this rewrites them
+# on the layouts of releases 1.2 to 1.5, and rows every 20 um at y = 10, 30, ..., 150 um on those of releases 1.3 to 1.5
+# (release 1.2's own 20 um feed is typed in); the files are committed, and this rewrites them
 FEED_POSITIONS := 00 10 20 30 35 39
-feeds: $(ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/eco.def $(ECO14_BUILD)/eco.def
-	for layout in 1_2:$(ECO_BUILD) 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
+feeds: $(ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/eco.def $(ECO14_BUILD)/eco.def $(ECO15_BUILD)/eco.def
+	for layout in 1_2:$(ECO_BUILD) 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD) 1_5:$(ECO15_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
 	  for position in $(FEED_POSITIONS); do \
 	    PCC_FEED_DEF=$$folder/eco.def PCC_FEED_PITCH=40 PCC_FEED_POSITION=$$position \
 	      PCC_FEED_FILE=signoff/feed/pcc_$${release}_p$$position.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl || exit 1; \
 	  done; \
 	done
-	for layout in 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
+	for layout in 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD) 1_5:$(ECO15_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
 	  PCC_FEED_DEF=$$folder/eco.def PCC_FEED_PITCH=20 PCC_FEED_POSITION=6.769 \
 	    PCC_FEED_FILE=signoff/feed/pcc_$${release}_20um.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl || exit 1; \
 	  cp signoff/feed/pcc_$${release}_p$(IR_RELEASE_POSITION).toml signoff/feed/pcc_$${release}_release.toml; \
@@ -471,15 +490,62 @@ eco-1-4: $(ECO14_BUILD)/eco.gds
 eco-equiv-1-4: $(ECO14_BUILD)/eco.odb
 	$(PROVE_NETLIST) $(ECO14_BUILD)/eco.v $(ECO14_BUILD)/hints $(ECO14_BUILD)/equiv $(ECO14_RTL)
 
+# release 1.5: other domains' resets in step with each clock, the patched RTL of build/eco_1_5 synthesized by the
+# same script, then a functional ECO on release 1.4's layout, whose DEF must have the MD5 that release 1.4's release
+# run gave (runs, R18)
+BASE_ECO15_MD5 := 73d3798233c24bda6421e8e3e740fa07
+
+$(ECO15_BUILD)/synth.md5: FORCE | $(ECO15_SOURCE)/design.json
+	@mkdir -p $(ECO15_BUILD)/logs
+	@md5sum $(ECO15_RTL) tools/synth.tcl tools/tools.mk $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO15_BUILD)/synth.v: $(ECO15_BUILD)/synth.md5
+	$(SYNTHESIZE) $(ECO15_BUILD) $(ECO15_RTL) > $(ECO15_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO15_BUILD)/logs/synth.log; false; }
+
+$(ECO15_BUILD)/eco.md5: FORCE | $(ECO15_BUILD)/synth.v $(ECO14_BUILD)/eco.odb
+	@md5sum $(ECO15_BUILD)/synth.v $(ECO14_BUILD)/eco.def $(ECO14_BUILD)/scan_chains.txt $(FLOW) \
+	  flow/pcc/eco_1_5_cone.tcl flow/pcc/eco_1_5.tcl $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO15_BUILD)/eco.odb: $(ECO15_BUILD)/eco.md5
+	@echo "$(BASE_ECO15_MD5)  $(ECO14_BUILD)/eco.def" | md5sum --check --quiet \
+	  || { echo "eco: $(ECO14_BUILD)/eco.def is not the ECO DEF of release 1.4 (MD5 $(BASE_ECO15_MD5))"; false; }
+	PCC_ECO_BUILD=$(ECO15_BUILD) PCC_ECO_BASE=$(ECO14_BUILD) $(LAYOUT) flow/pcc/eco_1_5_cone.tcl > $(ECO15_BUILD)/logs/eco_cone.log 2>&1 \
+	  || { tail -20 $(ECO15_BUILD)/logs/eco_cone.log; false; }
+	PCC_ECO_BUILD=$(ECO15_BUILD) PCC_ECO_BASE=$(ECO14_BUILD) $(LAYOUT) flow/pcc/eco_1_5.tcl > $(ECO15_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -20 $(ECO15_BUILD)/logs/eco.log; false; }
+	@grep "^eco:" $(ECO15_BUILD)/logs/eco.log
+
+$(ECO15_BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(ECO15_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(ECO15_BUILD)
+
+$(ECO15_BUILD)/eco.gds: $(ECO15_BUILD)/eco.odb $(ECO15_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(ECO15_BUILD)/eco.def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(ECO15_BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO15_BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(ECO15_BUILD)/logs/eco_gds.log; false; }
+
+.PHONY: eco-1-5 eco-equiv-1-5 eco-xcheck-1-5
+eco-1-5: $(ECO15_BUILD)/eco.gds
+
+# the routed netlist of release 1.5 against its patched RTL, with the hints of its own synthesis
+eco-equiv-1-5: $(ECO15_BUILD)/eco.odb
+	$(PROVE_NETLIST) $(ECO15_BUILD)/eco.v $(ECO15_BUILD)/hints $(ECO15_BUILD)/equiv $(ECO15_RTL)
+
+# the four-state check on release 1.5's patched RTL
+eco-xcheck-1-5: eco-source-1-5
+	$(MAKE) xcheck XCHECK_SOURCES="$(ECO15_RTL) $(KIT_CELLS) $(ECO15_SOURCE)/tb/xcheck_pcc.sv"
+
 # every level from the RTL to release 1.1's routed, filled and streamed layout, release 1.2's functional ECO on it,
-# release 1.3's metal-only ECO, release 1.4's functional ECO and the views, then release 1.4's whole sign-off with its
-# figures recorded, listen-mode power, the IR of every chip grid position and the project's own scripts on the
-# released layout; each runs, and the target fails if any failed
-signoff: eco-1-4 views
+# release 1.3's metal-only ECO, the functional ECOs of releases 1.4 and 1.5 and the views, then release 1.5's whole
+# sign-off with its figures recorded, listen-mode power, the IR of every chip grid position and the project's own
+# scripts on the released layout; each runs, and the target fails if any failed
+signoff: eco-1-5 views
 	status=0; \
-	signoff run signoff/$(BLOCK)_1_4.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/$(BLOCK)_listen_1_4.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
-	for target in ir-positions power-units measures phase mode-switch eco-equiv-1-4 eco-xcheck-1-4; do $(MAKE) $$target || status=1; done; \
+	signoff run signoff/$(BLOCK)_1_5.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(BLOCK)_listen_1_5.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
+	for target in ir-positions power-units measures phase mode-switch reset-windows eco-equiv-1-5 eco-xcheck-1-5; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(RELEASE_BUILD)/eco.def SCAN_CHAINS=$(RELEASE_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) scan-flush NETLIST=$(RELEASE_BUILD)/eco.v SCAN_CHAINS=$(RELEASE_BUILD)/scan_chains.txt || status=1; \
 	exit $$status
