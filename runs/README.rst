@@ -287,3 +287,30 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0 deck markers in 23 draws
      - 57,554 cells
+   * - functional ECO of release 1.5, trials 1 to 5
+     - R19
+     - make eco-1-5, own timing; sign-off frozen, equiv, rtl, slack at trials 4 and 5
+     - +28.8 ps (trial 5)
+     - 0
+     - +11.7 ps
+     -
+     - 0 router
+     - 57,572 cells
+   * - reset windows on the synthesized netlists of releases 1.4 and 1.5
+     - R19
+     - make reset-windows
+     -
+     -
+     -
+     -
+     -
+     - 36 of 48 runs pass on release 1.4, 48 of 48 on release 1.5
+   * - release run at 43c292f (release 1.5) and its release bars
+     - R19
+     - sign-off, and ``--release``
+     - +28.8 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0 router, 0 deck markers beyond the stock rules in the default draw and seeds 1 to 10
+     - 57,572 cells; IR 2.07% at p = 35 um
