@@ -307,8 +307,9 @@ power-units:
 	  grep -A12 "^clock network" $(RELEASE_BUILD)/logs/power_$$name.log; \
 	done
 
-# the locked RTL and bench with the patches of eco/ applied, in a copy of each release; release 1.4's copy also gets
-# the bench cases that the reference model gives under its decision rule, and its patched bench reads them from there.
+# the locked RTL and bench with the patches of eco/ applied, in a copy of each release; the copies of releases 1.4 and
+# 1.5 also get the bench cases that the reference model gives under release 1.4's decision rule, and each copy's
+# patched bench reads them from its own copy.
 # ECO_PATCHES=eco/bench_1_2.patch runs release 1.2's new bench on release 1.1's RTL.
 ECO_SOURCE ?= build/eco_1_2
 ECO_PATCHES ?= eco/rtl_1_2.patch eco/bench_1_2.patch
@@ -317,7 +318,7 @@ ECO14_SOURCE ?= build/eco_1_4
 ECO14_PATCHES ?= eco/rtl_1_2.patch eco/bench_1_2.patch eco/rtl_1_4.patch eco/bench_1_4.patch
 ECO14_RTL = $(patsubst rtl/%,$(ECO14_SOURCE)/rtl/%,$(RTL))
 ECO15_SOURCE ?= build/eco_1_5
-ECO15_PATCHES ?= $(ECO14_PATCHES) eco/rtl_1_5.patch
+ECO15_PATCHES ?= $(ECO14_PATCHES) eco/rtl_1_5.patch eco/bench_1_5.patch
 ECO15_RTL = $(patsubst rtl/%,$(ECO15_SOURCE)/rtl/%,$(RTL))
 
 .PHONY: eco-source eco-source-1-4 eco-source-1-5
