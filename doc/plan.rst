@@ -806,7 +806,7 @@ Release 1.5 adds the seen copies of other domains' resets and the result toggle'
 to release 1.4's routed layout as a functional ECO. Releases 1.1 to 1.4 stay as released, so make rebuilds release
 1.4's layout from this checkout, and the ECO stage (``make eco-1-5``) starts only if release 1.4's ECO DEF has the MD5
 of release 1.4's release run. The RTL change is eco/rtl_1_5.patch, applied after the patches of releases 1.2 and 1.4
-to a copy in build/eco_1_5/. The bench is release 1.4's, unchanged.
+to a copy in build/eco_1_5/. The bench is release 1.4's, reading the cases from that copy (eco/bench_1_5.patch).
 
 .. list-table::
    :header-rows: 1

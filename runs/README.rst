@@ -314,3 +314,21 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0 router, 0 deck markers beyond the stock rules in the default draw and seeds 1 to 10
      - 57,572 cells; IR 2.07% at p = 35 um
+   * - CI on 0681ee8, release 1.5's function checks
+     - R20
+     - make ci, eco-function-1-5
+     -
+     -
+     -
+     -
+     -
+     - bench 0 of 12 runs: the bench copy read release 1.4's case folder
+   * - release run at 55de18b (release 1.5, bench reading its own cases)
+     - R20
+     - sign-off
+     - +28.8 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0 router, 0 deck markers beyond the stock rules in the default draw
+     - 57,572 cells; IR 2.07% at p = 35 um; equal to R19's

@@ -157,8 +157,10 @@ catches 9 (in its reset_core run) and draws another bit for 19:
        so the seen copy ends at the third edge after the rise instead of the fourth and the resend comes one cycle
        earlier, which no port shows
    * - 19, a bit of ``u_cfar.hand_offset`` inverted in the hand-on multiplexer
-     - bit 12 drawn, caught (test=mode_switch)
-     - bit 2 drawn, survives
+     - bit 12 drawn (lane 2, bit 2), caught (test=mode_switch)
+     - bit 2 drawn (lane 0, bit 2), survives: release 1.2's survivor 19, which the merge cannot see, because it
+       reads lane 0's held offset only in the cycle after the load (tb/README.rst). The lane was read from the
+       mutated netlist, where the mutated register is the one that the merge selects at lane count 0.
 
 A first mutation run on release 1.5's first patch gave 17 of 20 in control logic; the patched copy that it read was
 copied again by make while it ran, so that figure is not used. ``make eco-xcheck-1-5``: PASS, 285 samples of
@@ -262,7 +264,7 @@ passed; not applicable: antenna, rebuilt, levels, faults``, record 24 of 24, eve
      - 470.4 ps; 459.7 ps
    * - power of standard cells, func / listen (TT)
      - 22.6203 / 10.7751 mW
-     - 22.6255 / 10.7786 mW
+     - 22.6254 / 10.7786 mW
    * - IR, worst position (p = 35 um), VDD / VSS
      - 2.07 / 1.98%
      - 2.07 / 1.98% (the other positions and the 20 um grid as release 1.4's to 0.01%)

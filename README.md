@@ -22,18 +22,20 @@ and the runs in [runs/](runs/).
 | 1.2 | d3548b6 | `make signoff` on a fresh clone of d3548b6, R14 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | a reset pulse of the specified minimum (0.10 to 0.15 ns, from the kit) or longer takes the block through its specified reset at any phase of the clocks, built as a functional ECO on release 1.1's layout (R13, R14) |
 | 1.3 | 3a90e95 | `make signoff` on a fresh clone of 3a90e95, R16 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 | the 3% IR limit met on a chip grid of M8 straps every 40 um at any position (2.07% at worst) instead of every 20 um, by M7 supply straps added as a metal-only ECO on release 1.2's layout (R15, R16) |
 | 1.4 | 4494f68 | `make signoff` on a fresh clone of 4494f68, R18 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 (R18) | a sweep whose pair holds a preamble's start decides nothing instead of a wrong code, phase or offset: 1 wrong first sweep in 110,016 in the reference model instead of 1,352, by a balance test of the two folds at a code's peak, built as a functional ECO on release 1.3's layout (R17, R18) |
-| 1.5 | 43c292f | `make signoff` on a fresh clone of 43c292f, R19 | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 (R19) | a reset of one domain reaches the logic of another that it masks only at a clock edge, so a sweep is counted whole or lost whole and the core takes a whole configuration, by seen copies of the reset synchronizers in the receiving clocks, built as a functional ECO on release 1.4's layout (R19) |
+| 1.5 | 55de18b | `make signoff` on a fresh clone of 55de18b, R20 (first at 43c292f, R19, with the same layout and figures) | SIGNOFF PASS (29 passed, lock compared); release bars on its layout, 30 passed, record 24 of 24 (R19) | a reset of one domain reaches the logic of another that it masks only at a clock edge, so a sweep is counted whole or lost whole and the core takes a whole configuration, by seen copies of the reset synchronizers in the receiving clocks, built as a functional ECO on release 1.4's layout (R19) |
 
 Release 1.5 is the current release. Its layout and every figure below come from its release run: `make signoff
-THREADS=8` on a fresh clone of commit 43c292f with an empty `build/` and an empty home folder (runs/r19_release_1_5.rst).
-The release bars and the DRC draws of other seeds ran on a working build whose ECO DEF has the release run's MD5
-(393c302a39b7151ba2e412461ca42633). The model run is quoted from R17. The commits after 43c292f change documents and
-recorded figures only.
+THREADS=8` on a fresh clone of commit 55de18b with an empty `build/` and an empty home folder
+(runs/r20_release_1_5_bench_cases.rst), which gave the same ECO DEF (MD5 393c302a39b7151ba2e412461ca42633) and the
+same figures as the first release run of release 1.5 at 43c292f (runs/r19_release_1_5.rst). 55de18b only points the
+bench of release 1.5's copy at that copy's own cases, after `make ci` had failed on reading release 1.4's. The release
+bars and the DRC draws of other seeds ran at R19 on a working build with the same ECO DEF MD5. The model run is quoted
+from R17. The commits after 55de18b change documents and recorded figures only.
 
 Release 1.5 is kept as a functional ECO on release 1.4. `make eco-1-5` stops unless release 1.4's rebuilt ECO DEF
 has the MD5 of release 1.4's release run (73d3798233c24bda6421e8e3e740fa07). The RTL change is eco/rtl_1_5.patch,
 which `make eco-source-1-5` applies after the patches of releases 1.2 and 1.4 to a copy in `build/eco_1_5/`, with
-release 1.4's bench and cases unchanged. flow/pcc/eco_1_5_cone.tcl and flow/pcc/eco_1_5.tcl add the seven new flops
+release 1.4's bench and cases; eco/bench_1_5.patch only points the bench at the copy's own cases. flow/pcc/eco_1_5_cone.tcl and flow/pcc/eco_1_5.tcl add the seven new flops
 and their gates to release 1.4's database with the base cells locked and move the loads of the reset synchronizers'
 outputs to the seen copies (21 cells added, 3 removed, none moved or resized), and signoff/pcc_1_5.toml signs the
 result off with the block's limits, a frozen table that starts at release 1.4's ECO DEF and goals on the frozen
@@ -78,7 +80,7 @@ database. Release 1.0 and 1.1 were built in their own release runs (R09, R12) an
 | clk_core skew | at most 80 ps | 32.6 ps (SS, 14,346 sinks including the six SRAMs, an estimate; the 284 clock gates' pins apart) | make measures | closed |
 | clk_core phase in a mode switch | none under 470 ps | 470.4 ps at the selector output (func, FF) with the layout's delays; 985.1 ps in listen; 471.5 ps in the zero-delay mode-switch simulation | make phase, make mode-switch | closed, see weaknesses |
 | Power, listen mode | standard cells at least 15% under release 1.0's 17.12 mW, and within 1% of release 1.3's 10.7558 mW (TT, listen run, clk_adc at 2,003 ps) | 10.7786 mW of standard cells (release 1.3 +0.21%, 37.0% under release 1.0); 37.71 mW with the SRAMs | sign-off power with signoff/pcc_listen_1_5.toml | closed |
-| Power, full rate | standard cells no higher than release 1.0's 35.88 mW, and within 1% of release 1.3's 22.5796 mW (TT, workload run, clk_pll at 943 ps) | 22.6255 mW of standard cells (release 1.3 +0.20%, 36.9% under release 1.0); 58.70 mW with the SRAMs | sign-off power | closed |
+| Power, full rate | standard cells no higher than release 1.0's 35.88 mW, and within 1% of release 1.3's 22.5796 mW (TT, workload run, clk_pll at 943 ps) | 22.6254 mW of standard cells (release 1.3 +0.20%, 36.9% under release 1.0); 58.70 mW with the SRAMs | sign-off power | closed |
 | Outline | 1.3:1, 47% starting utilization | 196.7 x 150.9 um core (1.30:1), 31,868 um2 die, 47.3% at the start, 49.5% at the end | floorplan check, make measures, sign-off goals | closed |
 | PLL keep-out | 20 x 24 um at the southeast corner, no cells, no routing below M5 | as required | floorplan check | closed |
 | Pins | ADC west, clk_pll south beside the keep-out, the rest north | as required | floorplan check | closed |
@@ -177,11 +179,12 @@ Open items and known weaknesses:
 - The mode-switch simulation is zero-delay. It shows the selector's sequencing on the routed netlist; the phase
   with cell and wire delays is the static figure of `make phase`.
 - Three mutants of 30 over all modules (6, 9, 19) and 6 of 20 in control logic survive the bench. The control
-  survivors and 6 are release 1.1's (tb/README.rst lists them with the reason each changes nothing that the interface
-  specification fixes). 9, the core reset's synchronizer on the register side releasing one edge early, was caught
-  at release 1.4 and now only moves the resend after a core reset by one clk_reg cycle, which no port shows; 19 is
-  another bit of the same draw than release 1.4's (R19). No better test was written for them. The control figure is
-  at its bar of 14.
+  survivors, 6 and 19 are those of releases 1.1 and 1.2, and tb/README.rst gives for each the reason why it changes
+  nothing that the interface specification fixes; 19 is again bit 2 of lane 0's held offset in the CFAR, which the
+  merge reads only in the cycle after the load (R19). 9, the core reset's synchronizer on the register side releasing
+  one edge early, was caught at release 1.4 and now only moves the resend after a core reset by one clk_reg cycle,
+  which no port shows (reasoned from the RTL, R19). No test was added for them, since none of the three changes a
+  port beyond what the interface specification allows. The control figure is at its bar of 14.
 - The timing margins are narrower than release 1.0's: setup in func at SS is +28.8 ps (+52.9 at 1.0, +30.2 at 1.3,
   +25 allowed), on the statistic unit's magnitude into its partial products, which one of release 1.4's buffers loads,
   and hold at FF +11.7 ps (on a new scan hop) against a floor of +10.
@@ -210,12 +213,13 @@ The test command, which CI runs through `.ci/run`, is:
 
 It lints the RTL at 96, 128 and 160 correlators, runs the reference model's tests, runs the sign-off command's
 function checks (lock, design, bench, coverage, mutants) of release 1.1 (signoff/pcc_1_1.toml), applies the patches of
-eco/ to a copy and runs the same checks of the current release with release 1.4's cases (signoff/pcc_1_5.toml, `make
-eco-function-1-5`) and its four-state check (`make eco-xcheck-1-5`), synthesizes, takes the layout through scan
+eco/ to a copy and runs the same checks of the current release with release 1.4's cases generated into that copy
+(signoff/pcc_1_5.toml, `make eco-function-1-5`) and its four-state check (`make eco-xcheck-1-5`), synthesizes, takes the layout through scan
 stitching and detailed placement, runs `signoff run --early` on the placed DEF, proves the placed netlist equal to the
 RTL, and holds the layout to the floorplan and scan targets. The function checks of releases 1.2 and 1.4 (`make
 eco-function`, `make eco-function-1-4`) left CI at release 1.5, which took it over its aim of 20 minutes (35 minutes
-at release 1.4); they run by hand.
+at release 1.4); they run by hand. On a fresh clone of 55de18b with an empty `build/`, `.ci/run` took 20 minutes on 6
+threads (R20).
 
 `make signoff` rebuilds release 1.1's database from a clean checkout to the routed, filled and streamed layout, ECO
 included, checks its MD5, runs release 1.2's functional ECO (`make eco-1-2`), release 1.3's metal-only ECO (`make
@@ -229,7 +233,7 @@ apart), `make measures` (clk_core insertion and skew, utilization, SLVT share), 
 phase), `make mode-switch`, `make reset-windows` (resets falling in the setup windows of the receiving clocks, on the
 synthesized netlist), `make eco-equiv-1-5` (the routed netlist against the patched RTL), `make eco-xcheck-1-5`, `make
 check-floorplan` and `make scan-flush` on the new layout and its chain list.
-The release run took 1 hour 44 minutes on 8 threads, with the release bars and DRC draws sharing the machine. `make views` writes the GDS, the netlists, the LEF abstract, the Liberty models, the SPEF and the
+The release run took 1 hour 44 minutes on 8 threads (R20). `make views` writes the GDS, the netlists, the LEF abstract, the Liberty models, the SPEF and the
 standalone constraints of each mode and corner into build/pcc_1_5/views/ (integration notes, Delivered views).
 `python3 model/arrival_table.py` repeats the model run of R17 (17 minutes on 8 processes).
 
