@@ -3,13 +3,15 @@ include tools/tools.mk
 BLOCK := pcc
 BUILD := build/$(BLOCK)
 # release 1.2's functional ECO layout, release 1.3's metal-only ECO on it, release 1.4's functional ECO on that, and
-# release 1.5's functional ECO on release 1.4, which the checks, the views and the picture read
+# release 1.5's functional ECO on release 1.4, and release 1.6's functional ECO on release 1.5, which the checks, the
+# views and the picture read
 ECO_BUILD := build/pcc_1_2
 METAL_ECO_BUILD := build/pcc_1_3
 ECO14_BUILD := build/pcc_1_4
 ECO15_BUILD := build/pcc_1_5
-RELEASE_BUILD ?= $(ECO15_BUILD)
-RELEASE := 1_5
+ECO16_BUILD := build/pcc_1_6
+RELEASE_BUILD ?= $(ECO16_BUILD)
+RELEASE := 1_6
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -192,13 +194,19 @@ eco-function-1-5: eco-source-1-5
 	for lanes in 3 4 5; do $(LINT) +define+PCC_LANES=$$lanes $(ECO15_RTL) $(KIT_CELLS) || exit 1; done
 	signoff run signoff/$(BLOCK)_1_5.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK)_1_5.function
 
+# release 1.6's patched copy: lint and the function checks
+.PHONY: eco-function-1-6
+eco-function-1-6: eco-source-1-6
+	for lanes in 3 4 5; do $(LINT) +define+PCC_LANES=$$lanes $(ECO16_RTL) $(KIT_CELLS) || exit 1; done
+	signoff run signoff/$(BLOCK)_1_6.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$(BLOCK)_1_6.function
+
 # continuous integration, up to detailed placement and without routing
 ci:
 	$(MAKE) lint
 	$(MAKE) model-test
 	$(MAKE) function
-	$(MAKE) eco-function-1-5
-	$(MAKE) eco-xcheck-1-5
+	$(MAKE) eco-function-1-6
+	$(MAKE) eco-xcheck-1-6
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
@@ -287,9 +295,9 @@ ROUTED := $(RELEASE_BUILD)/eco.v
 mode-switch: $(ROUTED) $(DFT)/cells.v
 	tclsh tests/mode_switch/run.tcl $(ROUTED) $(DFT)/cells.v tests/models/fakeram_256x64.v build/modesw 4
 
-# resets that fall in the setup windows of the receiving clocks, on a synthesized netlist with window-aware models of
-# the flops and clock gates (RESET_NETLIST=build/pcc_1_4/synth.v runs release 1.4's, which fails); four threads
-RESET_NETLIST ?= $(ECO15_BUILD)/synth.v
+# resets that fall in the setup windows of the clocks that they reach, on the routed netlist with window-aware models
+# of the flops and clock gates (RESET_NETLIST=build/pcc_1_5/eco.v runs release 1.5's, which fails); four threads
+RESET_NETLIST ?= $(ECO16_BUILD)/eco.v
 .PHONY: reset-windows
 reset-windows: $(RESET_NETLIST)
 	tclsh tests/resets/run.tcl $(RESET_NETLIST) build/resets/$(notdir $(patsubst %/,%,$(dir $(RESET_NETLIST)))) 4
@@ -320,11 +328,15 @@ ECO14_RTL = $(patsubst rtl/%,$(ECO14_SOURCE)/rtl/%,$(RTL))
 ECO15_SOURCE ?= build/eco_1_5
 ECO15_PATCHES ?= $(ECO14_PATCHES) eco/rtl_1_5.patch eco/bench_1_5.patch
 ECO15_RTL = $(patsubst rtl/%,$(ECO15_SOURCE)/rtl/%,$(RTL))
+ECO16_SOURCE ?= build/eco_1_6
+ECO16_PATCHES ?= $(ECO15_PATCHES) eco/rtl_1_6.patch eco/bench_1_6.patch
+ECO16_RTL = $(patsubst rtl/%,$(ECO16_SOURCE)/rtl/%,$(RTL))
 
-.PHONY: eco-source eco-source-1-4 eco-source-1-5
+.PHONY: eco-source eco-source-1-4 eco-source-1-5 eco-source-1-6
 eco-source: $(ECO_SOURCE)/design.json
 eco-source-1-4: $(ECO14_SOURCE)/design.json
 eco-source-1-5: $(ECO15_SOURCE)/design.json
+eco-source-1-6: $(ECO16_SOURCE)/design.json
 
 # copied again at every call, so that a change of the patches takes effect; what follows checks content
 define eco_copy
@@ -345,6 +357,7 @@ endef
 $(eval $(call eco_copy,$(ECO_SOURCE),$(ECO_PATCHES),))
 $(eval $(call eco_copy,$(ECO14_SOURCE),$(ECO14_PATCHES),1.4))
 $(eval $(call eco_copy,$(ECO15_SOURCE),$(ECO15_PATCHES),1.4))
+$(eval $(call eco_copy,$(ECO16_SOURCE),$(ECO16_PATCHES),1.4))
 
 # the patched RTL synthesized by the same script, then the functional ECO on release 1.1's ECO database
 $(ECO_BUILD)/synth.md5: FORCE | $(ECO_SOURCE)/design.json
@@ -413,17 +426,17 @@ $(METAL_ECO_BUILD)/eco.gds: $(METAL_ECO_BUILD)/eco.odb $(METAL_ECO_BUILD)/klayou
 eco-1-3: $(METAL_ECO_BUILD)/eco.gds
 
 # feed points of the chip grids: M8 rows of each net every 40 um at six positions p above the M7 straps' south end,
-# on the layouts of releases 1.2 to 1.5, and rows every 20 um at y = 10, 30, ..., 150 um on those of releases 1.3 to 1.5
+# on the layouts of releases 1.2 to 1.6, and rows every 20 um at y = 10, 30, ..., 150 um on those of releases 1.3 to 1.6
 # (release 1.2's own 20 um feed is typed in); the files are committed, and this rewrites them
 FEED_POSITIONS := 00 10 20 30 35 39
-feeds: $(ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/eco.def $(ECO14_BUILD)/eco.def $(ECO15_BUILD)/eco.def
-	for layout in 1_2:$(ECO_BUILD) 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD) 1_5:$(ECO15_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
+feeds: $(ECO_BUILD)/eco.def $(METAL_ECO_BUILD)/eco.def $(ECO14_BUILD)/eco.def $(ECO15_BUILD)/eco.def $(ECO16_BUILD)/eco.def
+	for layout in 1_2:$(ECO_BUILD) 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD) 1_5:$(ECO15_BUILD) 1_6:$(ECO16_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
 	  for position in $(FEED_POSITIONS); do \
 	    PCC_FEED_DEF=$$folder/eco.def PCC_FEED_PITCH=40 PCC_FEED_POSITION=$$position \
 	      PCC_FEED_FILE=signoff/feed/pcc_$${release}_p$$position.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl || exit 1; \
 	  done; \
 	done
-	for layout in 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD) 1_5:$(ECO15_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
+	for layout in 1_3:$(METAL_ECO_BUILD) 1_4:$(ECO14_BUILD) 1_5:$(ECO15_BUILD) 1_6:$(ECO16_BUILD); do release=$${layout%%:*}; folder=$${layout#*:}; \
 	  PCC_FEED_DEF=$$folder/eco.def PCC_FEED_PITCH=20 PCC_FEED_POSITION=6.769 \
 	    PCC_FEED_FILE=signoff/feed/pcc_$${release}_20um.toml openroad -no_init -no_splash -exit flow/pcc/feed_points.tcl || exit 1; \
 	  cp signoff/feed/pcc_$${release}_p$(IR_RELEASE_POSITION).toml signoff/feed/pcc_$${release}_release.toml; \
@@ -538,15 +551,62 @@ eco-equiv-1-5: $(ECO15_BUILD)/eco.odb
 eco-xcheck-1-5: eco-source-1-5
 	$(MAKE) xcheck XCHECK_SOURCES="$(ECO15_RTL) $(KIT_CELLS) $(ECO15_SOURCE)/tb/xcheck_pcc.sv"
 
+# release 1.6: the register side's own reset taken at a clk_reg edge and the FIFO's read side held after a core reset,
+# the patched RTL of build/eco_1_6 synthesized by the same script, then a functional ECO on release 1.5's layout, whose
+# DEF must have the MD5 that release 1.5's release run gave (runs, R20)
+BASE_ECO16_MD5 := 393c302a39b7151ba2e412461ca42633
+
+$(ECO16_BUILD)/synth.md5: FORCE | $(ECO16_SOURCE)/design.json
+	@mkdir -p $(ECO16_BUILD)/logs
+	@md5sum $(ECO16_RTL) tools/synth.tcl tools/tools.mk $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO16_BUILD)/synth.v: $(ECO16_BUILD)/synth.md5
+	$(SYNTHESIZE) $(ECO16_BUILD) $(ECO16_RTL) > $(ECO16_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO16_BUILD)/logs/synth.log; false; }
+
+$(ECO16_BUILD)/eco.md5: FORCE | $(ECO16_BUILD)/synth.v $(ECO15_BUILD)/eco.odb
+	@md5sum $(ECO16_BUILD)/synth.v $(ECO15_BUILD)/eco.def $(ECO15_BUILD)/scan_chains.txt $(FLOW) \
+	  flow/pcc/eco_1_6_cone.tcl flow/pcc/eco_1_6.tcl $(SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO16_BUILD)/eco.odb: $(ECO16_BUILD)/eco.md5
+	@echo "$(BASE_ECO16_MD5)  $(ECO15_BUILD)/eco.def" | md5sum --check --quiet \
+	  || { echo "eco: $(ECO15_BUILD)/eco.def is not the ECO DEF of release 1.5 (MD5 $(BASE_ECO16_MD5))"; false; }
+	PCC_ECO_BUILD=$(ECO16_BUILD) PCC_ECO_BASE=$(ECO15_BUILD) $(LAYOUT) flow/pcc/eco_1_6_cone.tcl > $(ECO16_BUILD)/logs/eco_cone.log 2>&1 \
+	  || { tail -20 $(ECO16_BUILD)/logs/eco_cone.log; false; }
+	PCC_ECO_BUILD=$(ECO16_BUILD) PCC_ECO_BASE=$(ECO15_BUILD) $(LAYOUT) flow/pcc/eco_1_6.tcl > $(ECO16_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -20 $(ECO16_BUILD)/logs/eco.log; false; }
+	@grep "^eco:" $(ECO16_BUILD)/logs/eco.log
+
+$(ECO16_BUILD)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(ECO16_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(ECO16_BUILD)
+
+$(ECO16_BUILD)/eco.gds: $(ECO16_BUILD)/eco.odb $(ECO16_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(ECO16_BUILD)/eco.def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(ECO16_BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO16_BUILD)/logs/eco_gds.log 2>&1 || { tail -20 $(ECO16_BUILD)/logs/eco_gds.log; false; }
+
+.PHONY: eco-1-6 eco-equiv-1-6 eco-xcheck-1-6
+eco-1-6: $(ECO16_BUILD)/eco.gds
+
+# the routed netlist of release 1.6 against its patched RTL, with the hints of its own synthesis
+eco-equiv-1-6: $(ECO16_BUILD)/eco.odb
+	$(PROVE_NETLIST) $(ECO16_BUILD)/eco.v $(ECO16_BUILD)/hints $(ECO16_BUILD)/equiv $(ECO16_RTL)
+
+# the four-state check on release 1.6's patched RTL
+eco-xcheck-1-6: eco-source-1-6
+	$(MAKE) xcheck XCHECK_SOURCES="$(ECO16_RTL) $(KIT_CELLS) $(ECO16_SOURCE)/tb/xcheck_pcc.sv"
+
 # every level from the RTL to release 1.1's routed, filled and streamed layout, release 1.2's functional ECO on it,
-# release 1.3's metal-only ECO, the functional ECOs of releases 1.4 and 1.5 and the views, then release 1.5's whole
-# sign-off with its figures recorded, listen-mode power, the IR of every chip grid position and the project's own
+# release 1.3's metal-only ECO, the functional ECOs of releases 1.4, 1.5 and 1.6 and the views, then release 1.6's
+# whole sign-off with its figures recorded, listen-mode power, the IR of every chip grid position and the project's own
 # scripts on the released layout; each runs, and the target fails if any failed
-signoff: eco-1-5 views
+signoff: eco-1-6 views
 	status=0; \
-	signoff run signoff/$(BLOCK)_1_5.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/$(BLOCK)_listen_1_5.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
-	for target in ir-positions power-units measures phase mode-switch reset-windows eco-equiv-1-5 eco-xcheck-1-5; do $(MAKE) $$target || status=1; done; \
+	signoff run signoff/$(BLOCK)_1_6.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(BLOCK)_listen_1_6.toml --only power -j $(THREADS) --out build/signoff/$(BLOCK)_listen || status=1; \
+	for target in ir-positions power-units measures phase mode-switch reset-windows eco-equiv-1-6 eco-xcheck-1-6; do $(MAKE) $$target || status=1; done; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(RELEASE_BUILD)/eco.def SCAN_CHAINS=$(RELEASE_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) scan-flush NETLIST=$(RELEASE_BUILD)/eco.v SCAN_CHAINS=$(RELEASE_BUILD)/scan_chains.txt || status=1; \
 	exit $$status

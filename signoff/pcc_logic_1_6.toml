@@ -1,0 +1,50 @@
+# scan
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "listen"]
+reason = "the chain ends drive scan_out, which the tester reads in shift alone; in func and listen the port carries no data"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n", "rst_core_n", "rst_reg_n"]
+reason = "each reset input drives only the asynchronous clears of two-flop reset synchronizers, which release in their own clock, and of the clock selector's control flops. A synchronizer's output falls between two edges of its clock, so a register that it reaches through next-state or load logic can take the fall bit by bit at either edge. Every register whose value in that cycle reaches a port, or is taken by another domain's logic that the same reset does not hold, takes the reset through a second two-flop synchronizer in its own clock, so the reset reaches it at one edge: the whole register side, and the logic of the core and of the ingress that another domain's reset masks. The other registers that leave a domain are single bits (the mode request), or are taken only by logic that the same reset holds at that time: the result toggle, whose compare the register side masks through its own synchronizer of the core reset, and the FIFO pointers, whose other side stays clear until two of its own edges after this side's clear has ended. Every other register is cleared again or loaded again before its value is used (specification, Resets and crossings)"
+
+# single bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.adc_enable", "u_clocks.grant_adc", "u_clocks.pll_enable", "u_core_cfg.mode"]
+reason = "clock selector handshake, its state reported to the core and register sides, and the mode request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.send_toggle", "u_core_cfg.held_toggle", "u_core_cfg.send_seen"]
+reason = "toggles that announce held configuration and held results, and the core's answer to the configuration"
+
+# held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.words"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.send_threshold", "u_regs.send_peak_floor", "u_regs.send_fold", "u_regs.send_mode"]
+reason = "configuration held stable while its toggle crosses, taken by the core on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_cfg.held_*"]
+reason = "sweep results held stable while their toggle crosses, taken by the register side on the synchronized toggle"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are 32-bit words, so the byte offset is ignored, and no register has a field above bit 27"
