@@ -9,15 +9,6 @@
    string case_list = "";
    real   pll_period = 0.943;
    int    failures = 0;
-@@ -1058,7 +1058,7 @@
-     wait_ns(3000.0);
- 
-     #0.71 rst_reg_n = 1'b0;
--    repeat (3) @(posedge clk_reg);
-+    repeat (4) @(posedge clk_reg);
-     #1;
-     reg_req = 1'b1;
-     reg_addr = ADDR_ID;
 @@ -1082,9 +1082,9 @@
      reg_read(ADDR_STATUS, status);
      check("reg_reset_first_access", status == 32'h0000_0010 && !wake,
@@ -37,28 +28,42 @@
      // The protocol checks sample rst_reg_n on clk_reg and cannot see a reset between two edges, so they rest
 -    // until the first request after it is answered, and the checks below stand in.
 +    // until the first request after it is answered, and the checks below stand in. The pulse ends before the
-+    // next edge, so the register side is in reset after the third and the fourth edge; a read raised after the
-+    // third is pending across the reset and taken at the fifth.
++    // next edge, so the register side answers a read at the second edge with the values before the reset, is in
++    // reset after the third and the fourth, and takes a read raised after the third at the fifth.
      reg_phase(name, offset, -1.0);
      checks_on = 1'b0;
      rst_reg_n = 1'b0;
-@@ -1243,6 +1245,7 @@
+@@ -1243,11 +1245,14 @@
      cur_full = 1'b0;
      cur_fold = 1;
      cur_wake_en = 1'b1;
-+    repeat (2) @(posedge clk_reg);
++    reg_read(ADDR_STATUS, status);
++    check({name, "_before_entry"}, status == 32'h11 && ack_wait == normal_ack_wait,
++          $sformatf("STATUS 0x%02x, ack after %0d cycles, a read taken before the side enters reset", status,
++                    ack_wait));
      fork
        reg_read(ADDR_STATUS, status);
        begin
-@@ -1255,7 +1258,7 @@
+         quiet = 1'b1;
+-        @(posedge clk_reg);
+         repeat (2) begin
+           @(negedge clk_reg);
+           if (reg_ack || wake) quiet = 1'b0;
+@@ -1255,10 +1260,10 @@
        end
      join
      checks_on = 1'b1;
 -    check({name, "_quiet"}, quiet, "no ack and wake low from the first clk_reg edge to the release");
+-    check({name, "_first_access"}, status == 32'h10 && ack_wait == normal_ack_wait + 1,
+-          $sformatf("STATUS 0x%02x, ack after %0d cycles, %0d in the cycle after the release", status, ack_wait,
+-                    normal_ack_wait + 1));
 +    check({name, "_quiet"}, quiet, "no ack and wake low from the third clk_reg edge to the release");
-     check({name, "_first_access"}, status == 32'h10 && ack_wait == normal_ack_wait + 1,
-           $sformatf("STATUS 0x%02x, ack after %0d cycles, %0d in the cycle after the release", status, ack_wait,
-                     normal_ack_wait + 1));
++    check({name, "_first_access"}, status == 32'h10 && ack_wait == normal_ack_wait,
++          $sformatf("STATUS 0x%02x, ack after %0d cycles, %0d in the first cycle after the release", status,
++                    ack_wait, normal_ack_wait));
+ 
+     expected = '{32'h5043_4300 | n_corr, CTRL_RESET, THRESHOLD_RESET, PEAK_FLOOR_RESET, 32'h0, 32'h0, 32'h0, 32'h0,
+                  32'h0};
 --- a/tb/pcc_tb_checks.sv
 +++ b/tb/pcc_tb_checks.sv
 @@ -20,7 +20,7 @@

@@ -38,7 +38,21 @@
  
    // test clock muxes
    pcc_clock_mux u_adc_mux (
-@@ -227,10 +228,20 @@
+@@ -215,9 +216,10 @@
+     .q    (reg_rst_seen_core_n)
+   );
+ 
+-  // The configuration load's mask starts at the seen copy's fall and ends at the synchronizer's
+-  // release. Ending it with the seen copy would mask a resend that waited while clk_core was stopped.
+-  assign reg_rst_mask_core_n = reg_rst_in_core_n || reg_rst_seen_core_n;
++  // The configuration load is masked by the seen copy alone, which changes only at clk_core
++  // edges; with the synchronizer in the mask, a second pulse during the seen copy's tail
++  // would reach the load enables between edges.
++  assign reg_rst_mask_core_n = reg_rst_seen_core_n;
+ 
+   pcc_sync u_full_rate_sync (
+     .clk  (clk_core),
+@@ -227,10 +229,20 @@
    );
  
    // register side resets

@@ -13,12 +13,14 @@ start = "build/pcc_1_5/eco.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
   "u_clocks.u_rst_reg_seen.stage1_q$_DFF_P_", "u_clocks.u_rst_reg_seen.stage2_q$_DFF_P_",
-  "eco_1_2_gate_4",
+  "eco_1_2_gate_4", "eco_1_5_gate_mask",
 ]
 reason = """a functional ECO on release 1.5's routed layout: base cells keep their places, the ports, pins and outline \
 stay, and the clock tree keeps its cells and places. Under except are the two new flops, which are new sinks of the \
 tree on the ungated leaf of the register side's reset synchronizer, and the inverter that release 1.2's ECO added \
-to drive the FIFO read side's hold, whose clear a NOR of the ingress and core reset synchronizers now drives"""
+to drive the FIFO read side's hold, whose clear a NOR of the ingress and core reset synchronizers now drives, and \
+release 1.5's AND that masked the core's configuration load, whose loads now read the seen copy of the register \
+reset alone"""
 
 [[goal]]
 figure = "cells_moved"

@@ -10,7 +10,7 @@ reason = "the chain ends drive scan_out, which the tester reads in shift alone; 
 [[crossing]]
 scheme = "reset"
 from = ["rst_adc_n", "rst_core_n", "rst_reg_n"]
-reason = "each reset input drives only the asynchronous clears of two-flop reset synchronizers, which release in their own clock, and of the clock selector's control flops. A synchronizer's output falls between two edges of its clock, so a register that it reaches through next-state or load logic can take the fall bit by bit at either edge. Every register whose value in that cycle reaches a port, or is taken by another domain's logic that the same reset does not hold, takes the reset through a second two-flop synchronizer in its own clock, so the reset reaches it at one edge: the whole register side, and the logic of the core and of the ingress that another domain's reset masks. The other registers that leave a domain are single bits (the mode request), or are taken only by logic that the same reset holds at that time: the result toggle, whose compare the register side masks through its own synchronizer of the core reset, and the FIFO pointers, whose other side stays clear until two of its own edges after this side's clear has ended. Every other register is cleared again or loaded again before its value is used (specification, Resets and crossings)"
+reason = "each reset input drives only the asynchronous clears of two-flop reset synchronizers, which release in their own clock. A synchronizer's output falls between two edges of its clock, so a register that it reaches through next-state or load logic can take the fall bit by bit at either edge. Every register whose value in that cycle reaches a port, or whose load another domain's reset masks, takes the reset through a second two-flop synchronizer in its own clock instead, so the reset reaches it at one edge: the whole register side, the core's configuration load, and the ingress's FIFO write and lost mark. Of the other registers that another domain reads, the mode request and the clock selector's enables are single bits, and the rest are read only while the reader is held: the register side masks the result toggle through its own synchronizer of the core reset; the FIFO's read side stays clear until two of its own edges after its view of either reset ends, when the write pointer has been clear since the second clk_adc edge after the fall; the write side stays clear until the second clk_adc edge after the rise, when the read pointer has been clear since the second clk_core edge after the fall; and what the core reads from the FIFO at the fall of an ingress reset is dropped by the fold restart that the first word after that reset causes. Every other register is cleared again or loaded again before its value is used (specification, Resets and crossings)"
 
 # single bits
 [[crossing]]

@@ -1,8 +1,9 @@
 source flow/pcc/setup.tcl
 
 # release 1.6: the register side's second reset synchronizer, copied from the patched netlist into
-# release 1.5's ECO database, and the FIFO read side's hold cleared by the core reset too; base cells
-# keep their places, and only the nets whose pins change are routed again
+# release 1.5's ECO database, the FIFO read side's hold cleared by the core reset too, and the core's
+# configuration load masked by the seen register reset alone; base cells keep their places, and only
+# the nets whose pins change are routed again
 set eco [expr {[info exists ::env(PCC_ECO_BUILD)] ? $::env(PCC_ECO_BUILD) : "build/pcc_1_6"}]
 set base [expr {[info exists ::env(PCC_ECO_BASE)] ? $::env(PCC_ECO_BASE) : "build/pcc_1_5"}]
 read_libraries {SS FF}
@@ -184,6 +185,32 @@ lappend touched $hold_net $hold_old [$adc_out getNet] [$core_out getNet]
 lappend rewired $hold_old
 lappend added $hold_gate
 
+# The core's configuration load is masked by the seen copy of the register reset alone, so the loads of
+# release 1.5's AND of the synchronizer's and the seen copy's inverted outputs move to the seen copy's,
+# and the AND goes.
+set mask_gate [find_base eco_1_5_gate_mask]
+set mask_old [[$mask_gate findITerm Y] getNet]
+set seen_out [[find_base u_clocks.u_rst_reg_core_seen.stage2_q*] findITerm QN]
+if {[[$mask_gate findITerm B] getNet] ne [$seen_out getNet]} {
+  utl::error FLW 82 "eco: release 1.5's mask gate does not read the seen copy"
+}
+foreach iterm [$mask_old getITerms] {
+  if {![$iterm isInputSignal]} continue
+  puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$mask_old getName] to [[$seen_out getNet] getName]"
+  $iterm disconnect
+  $iterm connect [$seen_out getNet]
+}
+foreach iterm [$mask_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend touched [$iterm getNet]
+    lappend rewired [$iterm getNet]
+  }
+}
+lappend touched [$seen_out getNet]
+set removed_mask [list "[$mask_gate getName] [[$mask_gate getMaster] getName]"]
+odb::dbInst_destroy $mask_gate
+odb::dbNet_destroy $mask_old
+
 # nets of the layout that feed the cones
 foreach source $cone_sources {
   lassign $source name kind object pin
@@ -286,7 +313,7 @@ foreach register $cone_registers {
   }
 }
 
-set removed {}
+set removed $removed_mask
 while {[llength $dead]} {
   set net [lindex $dead 0]
   set dead [lrange $dead 1 end]

@@ -2,6 +2,7 @@
 
 module reset_windows_tb;
 
+  localparam logic [7:0] ADDR_ID           = 8'h00;
   localparam logic [7:0] ADDR_CTRL         = 8'h04;
   localparam logic [7:0] ADDR_THRESHOLD    = 8'h08;
   localparam logic [7:0] ADDR_PEAK_FLOOR   = 8'h0C;
@@ -20,6 +21,8 @@ module reset_windows_tb;
   // reset under test, LEAD before the edge
   localparam real LEAD  = 0.030;
   localparam real PULSE = 5.0;
+  localparam real SEND_PULSE = 0.5;
+  localparam real FIFO_PULSE = 0.15;
 
   // configuration written against the reset values
   localparam logic [11:0] NEW_THRESHOLD  = 12'h2C8;
@@ -72,6 +75,11 @@ module reset_windows_tb;
   wire [27:0] core_peak_floor = ~`PCC_PEAK_FLOOR ;
   wire [2:0]  core_fold = ~`PCC_FOLD ;
   wire        core_mode = ~`PCC_MODE ;
+  wire        send_toggle = ~`PCC_SEND_TOGGLE ;
+  wire [3:0]  wr_bin = ~`PCC_WR_BIN ;
+  wire [3:0]  wr_gray = ~`PCC_WR_GRAY ;
+  wire [3:0]  rd_bin = ~`PCC_RD_BIN ;
+  wire [3:0]  rd_gray = ~`PCC_RD_GRAY ;
 
   int failures = 0;
 
@@ -127,11 +135,13 @@ module reset_windows_tb;
 
   // edges after the reset under test
   realtime fall_time = -1.0;
+  realtime rise_time = -1.0;
   realtime core_edge = -1.0;
   realtime core_edge_before = -1.0;
   realtime core_after = -1.0;
   realtime adc_after = -1.0;
   realtime reg_after = -1.0;
+  realtime pll_after = -1.0;
 
   always @(posedge clk_core) begin
     core_edge_before = core_edge;
@@ -141,6 +151,7 @@ module reset_windows_tb;
 
   always @(posedge clk_adc) if (fall_time >= 0.0 && adc_after < 0.0) adc_after = $realtime;
   always @(posedge clk_reg) if (fall_time >= 0.0 && reg_after < 0.0) reg_after = $realtime;
+  always @(posedge clk_pll) if (fall_time >= 0.0 && pll_after < 0.0) pll_after = $realtime;
 
   // case
   string       case_dir = "tests/cases";
@@ -165,8 +176,6 @@ module reset_windows_tb;
     $readmemh(expect_file, expect_mem);
     while (case_length < MEM_WORDS && adc_mem[case_length] != 32'hFFFF_FFFF) case_length++;
     if (expect_mem[8] == 32'hFFFF_FFFF) $fatal(1, "reset-windows: case %s is incomplete", case_name);
-    if (expect_mem[0] != 0 || expect_mem[6] != 1)
-      $fatal(1, "reset-windows: case %s must be a listen-mode case whose first sweep decides", case_name);
   endtask
 
   // adc player, the case in a loop
@@ -297,14 +306,17 @@ module reset_windows_tb;
   // an edge of another clock in the window after the fall would add draws that the scenario does not
   // test, so the nearest edges are checked
   int unsigned draws_before;
+  realtime     core_before = -1.0;
 
-  task automatic pulse_reset(input string name, input realtime edge_time);
+  task automatic pulse_reset(input string name, input realtime edge_time, input realtime width);
     #(edge_time - LEAD - $realtime);
     fall_time = $realtime;
+    core_before = core_edge;
     draws_before = pcc_window::draws;
     if (name == "rst_core_n") rst_core_n = 1'b0;
     else rst_reg_n = 1'b0;
-    #(PULSE);
+    #(width);
+    rise_time = $realtime;
     if (name == "rst_core_n") rst_core_n = 1'b1;
     else rst_reg_n = 1'b1;
   endtask
@@ -317,9 +329,8 @@ module reset_windows_tb;
     clear_reg = reg_after - fall_time;
     check("clearance", draws_before == 0 && (core_clocks ? clear_core >= pcc_window::WIDTH && clear_adc >=
           pcc_window::WIDTH : clear_reg >= pcc_window::WIDTH),
-          $sformatf({"reset falls at %0.4f ns after %0d draws, next edges of clk_core, clk_adc and clk_reg %0.1f,",
-                     " %0.1f and %0.1f ps later"}, fall_time, draws_before, clear_core * 1000.0, clear_adc * 1000.0,
-                    clear_reg * 1000.0));
+          $sformatf("fall at %0.4f ns after %0d draws, next clk_core, clk_adc, clk_reg %0.1f, %0.1f, %0.1f ps later",
+                    fall_time, draws_before, clear_core * 1000.0, clear_adc * 1000.0, clear_reg * 1000.0));
   endtask
 
   // reference run
@@ -356,6 +367,8 @@ module reset_windows_tb;
     int fd;
 
     load_case();
+    if (expect_mem[0] != 0 || expect_mem[6] != 1)
+      $fatal(1, "reset-windows: case %s must be a listen-mode case whose first sweep decides", case_name);
     power_up_reset();
     reg_write(ADDR_THRESHOLD, expect_mem[2]);
     reg_write(ADDR_PEAK_FLOOR, expect_mem[3]);
@@ -395,7 +408,7 @@ module reset_windows_tb;
     fork
       poll_sweeps();
     join_none
-    pulse_reset("rst_core_n", target);
+    pulse_reset("rst_core_n", target, PULSE);
     stop_polling = 1'b1;
     wait (!polling);
     check_clearance(1'b1);
@@ -476,7 +489,7 @@ module reset_windows_tb;
     $fclose(fd);
     target = edge_offset < 0 ? edge_before : edge_offset > 0 ? edge_after : load_edge;
     fork
-      pulse_reset("rst_reg_n", target);
+      pulse_reset("rst_reg_n", target, PULSE);
     join_none
     #(target - $realtime + 0.5);
     seen = core_config();
@@ -511,6 +524,370 @@ module reset_windows_tb;
                     seen == RESET_CONFIG ? "reset configuration" : config_text(seen)));
   endtask
 
+  // clk_reg edges where clk_adc, and so clk_core in listen mode, is far from the reset's window
+  function automatic real adc_distance(realtime t);
+    real first = 0.3 + ADC_HALF;
+    real last = first + ADC_PERIOD * $floor((t - first) / ADC_PERIOD);
+    return t - last < last + ADC_PERIOD - t ? t - last : last + ADC_PERIOD - t;
+  endfunction
+
+  task automatic wait_clear_reg_edge();
+    do @(posedge clk_reg); while (adc_distance($realtime) < 0.4);
+  endtask
+
+  // register port, checked in the middle of every clk_reg cycle
+  localparam logic [31:0] ID_VALUE = 32'h5043_4360;
+
+  bit      port_watch = 1'b0;
+  int      acks = 0;
+  realtime last_ack_edge = -1.0;
+  int      port_faults = 0;
+  bit      part_with_ack = 1'b0;
+  bit      data_without_ack = 1'b0;
+  string   port_values = "";
+
+  function automatic void port_fault(string text);
+    port_faults++;
+    $display("reset-windows: port   %s", text);
+    if (port_faults <= 3) port_values = port_values == "" ? text : {port_values, ", ", text};
+  endfunction
+
+  always @(negedge clk_reg) begin
+    if (reg_ack) last_ack_edge = $realtime - REG_PERIOD / 2;
+    if (port_watch && reg_ack) begin
+      acks++;
+      if (reg_rdata != ID_VALUE) begin
+        part_with_ack = 1'b1;
+        port_fault($sformatf("0x%08x with reg_ack at %0.1f ns", reg_rdata, last_ack_edge));
+      end
+    end else if (port_watch && reg_rdata != '0) begin
+      data_without_ack = 1'b1;
+      port_fault($sformatf("0x%08x without reg_ack at %0.1f ns", reg_rdata, $realtime - REG_PERIOD / 2));
+    end
+  end
+
+  function automatic string reset_phase(realtime t);
+    return t < fall_time ? "before the reset" : t < rise_time ? "at the reset" : "after the reset";
+  endfunction
+
+  // register reset at the clk_reg edge that takes a read of ID
+  task automatic scenario_read();
+    realtime take_edge, target, first_ack;
+    logic [31:0] data;
+    int      waited, first_acks, fd;
+    string   ack_text, faults;
+
+    power_up_reset();
+    if (reference_file == "") begin
+      wait_clear_reg_edge();
+    end else begin
+      fd = $fopen(reference_file, "r");
+      if (fd == 0 || $fscanf(fd, "%f", take_edge) != 1) $fatal(1, "reset-windows: cannot read %s", reference_file);
+      $fclose(fd);
+      target = take_edge + edge_offset * REG_PERIOD;
+      fork
+        pulse_reset("rst_reg_n", target, PULSE);
+      join_none
+      #(take_edge - REG_PERIOD - $realtime);
+    end
+
+    // the request is held until the acknowledge, as the port requires
+    port_watch = 1'b1;
+    #1;
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      waited++;
+    end while (!reg_ack && waited < 30);
+    first_ack = reg_ack ? $realtime - REG_PERIOD / 2 : -1.0;
+    @(posedge clk_reg);
+    #1;
+    reg_req = 1'b0;
+    reg_addr = '0;
+
+    if (reference_file == "") begin
+      repeat (4) @(posedge clk_reg);
+      check("reference", first_ack > 0.0 && acks == 1 && port_faults == 0 && pcc_window::draws == 0,
+            $sformatf("read of ID taken at the clk_reg edge at %0.4f ns, %0d acknowledges, %0d port faults, %0d draws",
+                      first_ack, acks, port_faults, pcc_window::draws));
+      fd = $fopen(record_file, "w");
+      $fdisplay(fd, "%0.4f", first_ack);
+      $fclose(fd);
+      return;
+    end
+
+    wait (rise_time >= 0.0);
+    check_clearance(1'b1);
+    repeat (10) @(posedge clk_reg);
+    first_acks = acks;
+    reg_read(ADDR_ID, data);
+    repeat (2) @(posedge clk_reg);
+    port_watch = 1'b0;
+
+    ack_text = first_acks == 0 ? "not acknowledged" :
+               first_acks > 1 ? $sformatf("acknowledged %0d times", first_acks) :
+               {"acknowledged ", reset_phase(first_ack)};
+    $display("reset-windows: read   first acknowledge at %0.1f ns, reset from %0.4f to %0.4f ns", first_ack,
+             fall_time, rise_time);
+    check("ack", first_acks == 1, ack_text);
+    faults = part_with_ack && data_without_ack ? "part of ID with reg_ack and data without it" :
+             part_with_ack ? "part of ID with reg_ack" : "data without reg_ack";
+    if (port_faults > 3) port_values = $sformatf("%s and %0d more", port_values, port_faults - 3);
+    check("read_data", port_faults == 0, port_faults == 0 ? "ID whole" : {faults, " (", port_values, ")"});
+    check("second_read", data == ID_VALUE,
+          data == ID_VALUE ? "second read ID whole" : $sformatf("second read 0x%08x", data));
+  endtask
+
+  // register reset at the clk_reg edge that sends a THRESHOLD write
+  localparam config_t SEND_CONFIG = '{threshold: 12'h07F, peak_floor: 28'h400, fold: 3'd0, mode: 1'b0};
+
+  realtime toggle_edge = -1.0;
+  logic    toggle_seen = 1'b0;
+
+  always @(posedge clk_reg) begin
+    #0.001;
+    if (send_toggle != toggle_seen) toggle_edge = $realtime - 0.001;
+    toggle_seen = send_toggle;
+  end
+
+  // the core's configuration at every clk_core edge while watched
+  bit      config_watch = 1'b0;
+  config_t config_last;
+  string   config_labels = "";
+  string   config_changes = "";
+  int      config_mixes = 0;
+
+  function automatic string field_faults(config_t c, config_t a, config_t b);
+    string text = "";
+    if (c.threshold != a.threshold && c.threshold != b.threshold)
+      text = {text, $sformatf(" THRESHOLD 0x%03x", c.threshold)};
+    if (c.peak_floor != a.peak_floor && c.peak_floor != b.peak_floor)
+      text = {text, $sformatf(" PEAK_FLOOR 0x%07x", c.peak_floor)};
+    if (c.fold != a.fold && c.fold != b.fold) text = {text, $sformatf(" FOLD %0d", c.fold)};
+    if (c.mode != a.mode && c.mode != b.mode) text = {text, $sformatf(" MODE %0d", c.mode)};
+    return text;
+  endfunction
+
+  function automatic void follow_config(bit first);
+    config_t seen = core_config();
+    string   label, faults;
+    if (!first && seen == config_last) return;
+    faults = field_faults(seen, RESET_CONFIG, SEND_CONFIG);
+    label = seen == RESET_CONFIG ? "old" : seen == SEND_CONFIG ? "new" : faults == "" ? "whole fields" : "mixed";
+    if (faults != "") config_mixes++;
+    config_labels = first ? label : {config_labels, ", ", label};
+    if (!first)
+      config_changes = {config_changes, config_changes == "" ? "" : ", ", faults == "" ? label : faults.substr(1,
+                        faults.len() - 1), $sformatf(" from %0.1f ns", $realtime - fall_time)};
+    $display("reset-windows: core   %s at %0.4f ns", config_text(seen), $realtime);
+    config_last = seen;
+  endfunction
+
+  always @(posedge clk_core) begin
+    #0.001;
+    if (config_watch) follow_config(1'b0);
+  end
+
+  task automatic scenario_send();
+    realtime send_edge, target, write_ack, started;
+    config_t seen, expected;
+    string   kept;
+    int      fd;
+
+    power_up_reset();
+    check("probe", core_config() == RESET_CONFIG, $sformatf("core holds %s after reset", config_text(core_config())));
+    if (reference_file != "") begin
+      fd = $fopen(reference_file, "r");
+      if (fd == 0 || $fscanf(fd, "%f", send_edge) != 1) $fatal(1, "reset-windows: cannot read %s", reference_file);
+      $fclose(fd);
+      target = send_edge + edge_offset * REG_PERIOD;
+      fork
+        pulse_reset("rst_reg_n", target, SEND_PULSE);
+      join_none
+      fork
+        begin
+          #(target - LEAD - $realtime);
+          config_watch = 1'b1;
+          follow_config(1'b1);
+        end
+      join_none
+    end
+    wait_clear_reg_edge();
+    started = $realtime;
+    reg_write(ADDR_THRESHOLD, 32'(SEND_CONFIG.threshold));
+    write_ack = last_ack_edge;
+
+    if (reference_file == "") begin
+      repeat (20) @(posedge clk_reg);
+      check("reference", toggle_edge > started && core_config() == SEND_CONFIG && pcc_window::draws == 0,
+            $sformatf("send at the clk_reg edge at %0.4f ns, write taken at %0.4f ns, core holds %s, %0d draws",
+                      toggle_edge, write_ack, config_text(core_config()), pcc_window::draws));
+      fd = $fopen(record_file, "w");
+      $fdisplay(fd, "%0.4f", toggle_edge);
+      $fclose(fd);
+      return;
+    end
+
+    wait (rise_time >= 0.0);
+    check_clearance(1'b1);
+    repeat (40) @(posedge clk_reg);
+    config_watch = 1'b0;
+    #0.1;
+    seen = core_config();
+
+    // a write that the register side takes after its reset is the configuration that remains
+    expected = last_ack_edge >= rise_time ? SEND_CONFIG : RESET_CONFIG;
+    $display("reset-windows: read   write acknowledged at %0.1f ns, %s", last_ack_edge, reset_phase(last_ack_edge));
+    check("fields", config_mixes == 0,
+          config_changes == "" ? config_labels : {config_labels, " (", config_changes, ")"});
+    kept = expected == RESET_CONFIG ? "reset configuration" : "written configuration";
+    check("reset_config", seen == expected, seen == expected ? {kept, " 40 clk_reg cycles after the reset"} :
+          $sformatf("%s against %s", config_text(seen), config_text(expected)));
+  endtask
+
+  // core reset at full rate at the clk_adc edge of a FIFO write
+  localparam realtime FIFO_START = 1500.0;
+  localparam realtime FIFO_LEAD_IN = 2000.0;
+  localparam realtime FIFO_TRAFFIC = 3000.0;
+
+  string   fifo_case = "full_code09";
+  realtime drain_time = 500.0;
+
+  // each pointer, write side 0 and read side 1, as binary and Gray value, sampled after every edge of its clocks
+  bit         pointer_watch = 1'b0;
+  logic [7:0] pointer_value [2];
+  int         pointer_steps [2];
+  realtime    pointer_cleared [2];
+  string      pointer_fault [2];
+  int         pointer_others [2];
+
+  function automatic void follow_pointer(int side, logic [3:0] bin, logic [3:0] gray);
+    logic [7:0] value = {bin, gray};
+    logic [3:0] last = pointer_value[side][7:4];
+    string      text;
+    if (value == pointer_value[side]) return;
+    if (bin == last + 4'd1 && gray == (bin ^ (bin >> 1))) begin
+      pointer_steps[side]++;
+    end else if (value == '0) begin
+      pointer_steps[side] = 0;
+      pointer_cleared[side] = $realtime;
+      pointer_fault[side] = "";
+    end else begin
+      text = $sformatf("%s pointer 0x%h gray 0x%h after 0x%h gray 0x%h at %0.4f ns", side ? "read" : "write", bin,
+                       gray, last, pointer_value[side][3:0], $realtime);
+      $display("reset-windows: pointer %s", text);
+      pointer_others[side]++;
+      if (pointer_fault[side] == "") pointer_fault[side] = text;
+    end
+    pointer_value[side] = value;
+  endfunction
+
+  // read pointer changes only at clk_core edges, which come from clk_pll or clk_adc
+  always @(posedge clk_adc) begin
+    #0.001;
+    if (pointer_watch) begin
+      follow_pointer(0, wr_bin, wr_gray);
+      follow_pointer(1, rd_bin, rd_gray);
+    end
+  end
+
+  always @(posedge clk_pll) begin
+    #0.001;
+    if (pointer_watch) follow_pointer(1, rd_bin, rd_gray);
+  end
+
+  task automatic scenario_fifo();
+    realtime pick_edge, target, stop_time;
+    logic [31:0] status;
+    logic [3:0]  last_write;
+    int          polls, fd;
+
+    case_name = fifo_case;
+    load_case();
+    power_up_reset();
+    reg_write(ADDR_CTRL, 32'h3);
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (!status[4] && polls < 20);
+    check("full_rate", status[4] && $realtime < FIFO_START,
+          $sformatf("STATUS.FULL_RATE %0d after %0d reads at %0.1f ns", status[4], polls, $realtime));
+
+    // traffic starts at a fixed time, so the write side is the same in every run up to the reset
+    if ($realtime < FIFO_START) #(FIFO_START - $realtime);
+    foreach (pointer_value[i]) begin
+      pointer_value[i] = i ? {rd_bin, rd_gray} : {wr_bin, wr_gray};
+      pointer_steps[i] = 0;
+      pointer_cleared[i] = $realtime;
+      pointer_fault[i] = "";
+      pointer_others[i] = 0;
+    end
+    pointer_watch = 1'b1;
+    restart_request = 1'b1;
+    traffic = 1'b1;
+
+    if (reference_file == "") begin
+      // a write from 10 to 11, so no pointer wraps near the reset
+      #(FIFO_LEAD_IN);
+      do begin
+        last_write = wr_bin;
+        @(posedge clk_adc);
+        #0.001;
+      end while (!(last_write == 4'd10 && wr_bin == 4'd11));
+      pick_edge = $realtime - 0.001;
+      fd = $fopen(record_file, "w");
+      $fdisplay(fd, "%0.4f", pick_edge);
+      $fclose(fd);
+    end else begin
+      fd = $fopen(reference_file, "r");
+      if (fd == 0 || $fscanf(fd, "%f", pick_edge) != 1) $fatal(1, "reset-windows: cannot read %s", reference_file);
+      $fclose(fd);
+      target = pick_edge + edge_offset * ADC_PERIOD;
+      fork
+        pulse_reset("rst_core_n", target, FIFO_PULSE);
+      join_none
+      wait (fall_time >= 0.0);
+      $display("reset-windows: edges  pointers 0x%h and 0x%h at the fall after %0d draws", wr_bin, rd_bin,
+               pcc_window::draws);
+      wait (core_after >= 0.0 && pll_after >= 0.0);
+      $display("reset-windows: edges  fall at %0.4f ns, clk_core %0.1f ps before, %0.1f after, clk_pll %0.1f after",
+               fall_time, (fall_time - core_before) * 1000.0, (core_after - fall_time) * 1000.0,
+               (pll_after - fall_time) * 1000.0);
+    end
+
+    stop_time = pick_edge + FIFO_TRAFFIC;
+    #(stop_time - $realtime);
+    traffic = 1'b0;
+    if (drain_time > 0.0) #(drain_time);
+    pointer_watch = 1'b0;
+
+    $display("reset-windows: words  written %0d, read %0d after the last clears at %0.4f and %0.4f ns",
+             pointer_steps[0], pointer_steps[1], pointer_cleared[0], pointer_cleared[1]);
+    if (reference_file == "") begin
+      check("reference", pointer_steps[0] == pointer_steps[1] && pointer_steps[0] > 1000 &&
+            pointer_value[0] == pointer_value[1] && pointer_others[0] + pointer_others[1] == 0,
+            $sformatf("write from 10 to 11 at the clk_adc edge at %0.4f ns, %0d words, %0d draws", pick_edge,
+                      pointer_steps[0], pcc_window::draws));
+      return;
+    end
+    check("clears", pointer_cleared[0] > fall_time && pointer_cleared[1] > fall_time,
+          $sformatf("write pointer cleared %0.1f ps and read pointer %0.1f ps after the fall",
+                    (pointer_cleared[0] - fall_time) * 1000.0, (pointer_cleared[1] - fall_time) * 1000.0));
+    check("pointers", pointer_fault[0] == "" && pointer_fault[1] == "",
+          pointer_fault[0] != "" ? pointer_fault[0] : pointer_fault[1] != "" ? pointer_fault[1] :
+          $sformatf("steps of one after the clears, %0d other values before them",
+                    pointer_others[0] + pointer_others[1]));
+    check("counts", pointer_steps[0] == pointer_steps[1] && pointer_value[0] == pointer_value[1],
+          pointer_steps[0] == pointer_steps[1] && pointer_value[0] == pointer_value[1] ?
+          $sformatf("equal (%0d words written and read)", pointer_steps[0]) :
+          $sformatf("unequal (written %0d, read %0d, pointers 0x%h and 0x%h)", pointer_steps[0],
+                    pointer_steps[1], pointer_value[0][7:4], pointer_value[1][7:4]));
+  endtask
+
   string scenario = "sweep";
 
   initial begin
@@ -520,11 +897,16 @@ module reset_windows_tb;
     void'($value$plusargs("record=%s", record_file));
     void'($value$plusargs("reference=%s", reference_file));
     void'($value$plusargs("edge=%d", edge_offset));
+    void'($value$plusargs("fifo_case=%s", fifo_case));
+    void'($value$plusargs("drain=%f", drain_time));
     if (record_file == "" && reference_file == "") $fatal(1, "reset-windows: give +record or +reference");
     pcc_window::quiet = $test$plusargs("quiet");
 
     if (scenario == "sweep") scenario_sweep();
     else if (scenario == "config") scenario_config();
+    else if (scenario == "read") scenario_read();
+    else if (scenario == "send") scenario_send();
+    else if (scenario == "fifo") scenario_fifo();
     else $fatal(1, "reset-windows: no scenario %s", scenario);
 
     $display("reset-windows: %0d draws", pcc_window::draws);

@@ -15,7 +15,8 @@ if {$threads eq "" || ![string is integer -strict $threads] || $threads < 1} {
 set bench tests/resets/reset_windows_tb.sv
 set models tests/resets/window_cells.sv
 set ram tests/models/fakeram_256x64.v
-foreach file [list $netlist $bench $models $ram tests/scan/cell_models.tcl tests/cases/listen_code15.adc.hex] {
+foreach file [list $netlist $bench $models $ram tests/scan/cell_models.tcl tests/cases/listen_code15.adc.hex \
+                  tests/cases/full_code09.adc.hex] {
   if {![file isfile $file]} { fail "no file $file" }
 }
 file mkdir $out
@@ -44,25 +45,31 @@ foreach cell [lsort [dict keys $used]] {
 set census {}
 foreach cell [lsort [dict keys $used]] { lappend census "[dict get $used $cell] $cell" }
 
-# probes: the selector's OR3 output and the core's configuration flops
+# probes: the selector's OR3 output, and the QN pins of flops found by their register's name, which
+# in a routed netlist is escaped and can carry a suffix
 if {![regexp {\n\s*(\S+)\s+\\u_clocks\.u_core_or\.u_cell\s+\(([^;]*)\);} $text match cell pins]
     || ![regexp {\.Y\((\S+)\s*\)} $pins match clk_core]} {
   fail "no selector OR3 u_clocks.u_core_or.u_cell in $netlist"
 }
-set fields {threshold 12 peak_floor 28 fold 3 mode 0}
+set registers {
+  THRESHOLD u_core_cfg.threshold 12 PEAK_FLOOR u_core_cfg.peak_floor 28 FOLD u_core_cfg.fold 3 MODE u_core_cfg.mode 0
+  SEND_TOGGLE u_regs.send_toggle 0 WR_BIN u_fifo.wr_bin 4 WR_GRAY u_fifo.wr_gray 4 RD_BIN u_fifo.rd_bin 4
+  RD_GRAY u_fifo.rd_gray 4
+}
 set probe [open $out/probe.vh w]
 puts $probe "`define PCC_CLK_CORE dut.$clk_core"
-foreach {field width} $fields {
+foreach {macro register width} $registers {
   set nets {}
   for {set bit [expr {max($width, 1) - 1}]} {$bit >= 0} {incr bit -1} {
-    set name [expr {$width ? "$field\\\[$bit\\\]" : $field}]
-    if {![regexp "\\n\\s*DFF\\w+\\s+\\\\u_core_cfg\\.$name\\\$\\S*\\s+\\((\[^;\]*)\\);" $text match pins]
-        || ![regexp {\.QN\((\S+)\s*\)} $pins match net]} {
-      fail "no flop u_core_cfg.$field[expr {$width ? "\[$bit\]" : ""}] in $netlist"
+    set name [expr {$width ? "$register\[$bit\]" : $register}]
+    regsub -all {[\[\].]} $name {\\&} quoted
+    set pattern [format {\n\s*(?:DFF|SDF)\w+\s+\\%s(?:\$\S*)?\s+\(([^;]*)\);} $quoted]
+    if {![regexp $pattern $text match pins] || ![regexp {\.QN\((\S+)\s*\)} $pins match net]} {
+      fail "no flop $name in $netlist"
     }
     lappend nets "dut.$net "
   }
-  puts $probe "`define PCC_[string toupper $field] \{[join $nets ,]\}"
+  puts $probe "`define PCC_$macro \{[join $nets ,]\}"
 }
 close $probe
 unset text
@@ -70,7 +77,7 @@ unset text
 puts "reset-windows: netlist $netlist, clk_core probed on $clk_core"
 puts "reset-windows: sequential cells [join $census {, }]"
 puts "reset-windows: window of [expr {round($window * 1000)}] ps before every rising edge on each flop's D and reset,\
-      each clock gate's enable; every other cell zero-delay from the kit's Liberty, no SDF"
+      each clock gate's enable; every other cell zero-delay from the kit's Liberty, no delays"
 
 # combinational cells from the kit, without the cells that have a window model
 set env(CELL_MODELS) $out/kit_cells.v
@@ -161,13 +168,17 @@ proc line {lines pattern} {
   return ""
 }
 
-# references: the wake edge of the first decision and the clk_core edge of the configuration load
-run_all [list [list sweep_reference "+scenario=sweep +record=$out/sweep.ref +quiet"] \
-              [list config_reference "+scenario=config +record=$out/config.ref +quiet"]] 2 $run_limit
-foreach name {sweep_reference config_reference} {
-  lassign [result $name] verdict lines
+# references: the edge under test of each scenario
+set scenarios {sweep config read send fifo}
+set jobs {}
+foreach scenario $scenarios {
+  lappend jobs [list ${scenario}_reference "+scenario=$scenario +record=$out/$scenario.ref +quiet"]
+}
+run_all $jobs [expr {min($threads, [llength $jobs])}] $run_limit
+foreach scenario $scenarios {
+  lassign [result ${scenario}_reference] verdict lines
   foreach line $lines {
-    if {[regexp {^reset-windows: (reference|before|after|old|new|probe)} $line]} { puts $line }
+    if {[regexp {^reset-windows: (reference|before|after|old|new|probe|full_rate|words)} $line]} { puts $line }
   }
   if {$verdict ne "PASS"} {
     foreach line $lines {
@@ -175,7 +186,7 @@ foreach name {sweep_reference config_reference} {
         puts $line
       }
     }
-    fail "$name"
+    fail "${scenario}_reference"
   }
 }
 set referenced [clock seconds]
@@ -185,8 +196,15 @@ puts "reset-windows: sweep runs: rst_core_n falls 30 ps before the clk_reg edge 
       (edge 0) or one cycle before or after it, for 5 ns; STATUS, RESULT, SCORE, SWEEPS and SWEEP_CYCLES are then read"
 puts "reset-windows: config runs: rst_reg_n falls 30 ps before the clk_core edge that loaded the configuration in the\
       reference (edge 0) or one cycle before or after it, for 5 ns; the core's configuration flops are read"
+puts "reset-windows: read runs: rst_reg_n falls 30 ps before the clk_reg edge that took a read of ID in the reference\
+      (edge 0) or one cycle before or after it, for 5 ns; reg_ack and reg_rdata are checked in every cycle"
+puts "reset-windows: send runs: rst_reg_n falls 30 ps before the clk_reg edge that sent THRESHOLD 0x07F in the\
+      reference (edge 0) or one cycle before or after it, for 0.5 ns; the core's configuration is checked at every\
+      clk_core edge"
+puts "reset-windows: fifo runs: at full rate rst_core_n falls 30 ps before the clk_adc edge of a FIFO write in the\
+      reference (edge 0) or one cycle before or after it, for 0.15 ns; the pointers' steps are counted"
 set jobs {}
-foreach scenario {sweep config} {
+foreach scenario $scenarios {
   foreach edge $edges {
     foreach seed $seeds {
       lappend jobs [list ${scenario}_e${edge}_s$seed \
@@ -200,33 +218,42 @@ proc detail {lines check} {
   return [string trim [string range [line $lines "reset-windows: $check *"] 22 end]]
 }
 
+# check lines of each scenario that give a run's outcome, and those that follow it on the run's line
+set outcome_checks {sweep registers config fields read {ack read_data} send fields fifo counts}
+set text_checks {sweep {} config reset_config read second_read send reset_config fifo {pointers clears}}
+
 set failed {}
 set outcomes {}
+set verdicts {}
 foreach job $jobs {
   set name [lindex $job 0]
   regexp {^(\w+)_e(-?\d+)_s(\d+)$} $name match scenario edge seed
   lassign [result $name] verdict lines
-  set draws [lindex [line $lines "reset-windows: * draws"] 0]
-  if {$scenario eq "sweep"} {
-    set outcome [detail $lines registers]
-    set text $outcome
-  } else {
-    set outcome [detail $lines fields]
-    set restored [detail $lines reset_config]
-    set text "$outcome, $restored"
-    if {$restored eq ""} { set outcome "" }
+  set draws [lindex [line $lines "reset-windows: \[0-9\]* draws"] 0]
+  set parts {}
+  set keys {}
+  set complete 1
+  foreach check [concat [dict get $outcome_checks $scenario] [dict get $text_checks $scenario]] {
+    set text [detail $lines $check]
+    if {$text eq ""} { set complete 0 }
+    lappend parts $text
+    if {$check in [dict get $outcome_checks $scenario]} { lappend keys [regsub { \(.*} $text ""] }
   }
-  if {$outcome eq "" || $draws eq ""} {
+  set outcome [join $keys {, }]
+  set text [join $parts {, }]
+  if {!$complete || $draws eq ""} {
     set verdict FAIL
+    set outcome "no result"
     set text "no result in $out/$name.log"
   }
   puts "reset-windows: $scenario edge $edge seed $seed: [expr {$verdict eq "PASS" ? "pass" : "FAIL"}], $text,\
         $draws [expr {$draws == 1 ? "draw" : "draws"}]"
   dict lappend outcomes "$scenario edge $edge" $outcome
+  dict lappend verdicts "$scenario edge $edge" $verdict
   if {$verdict ne "PASS"} {
     lappend failed $name
     foreach line $lines {
-      if {[regexp {^reset-windows: (read|core) } $line]
+      if {[regexp {^reset-windows: (read|core|port|pointer|edges|words) } $line]
           || [regexp {^reset-windows: \w+ +FAIL} $line] || [string match "reset-windows: no verdict*" $line]} {
         puts "reset-windows:   [string range $line 15 end]"
       }
@@ -234,13 +261,14 @@ foreach job $jobs {
   }
 }
 
-# outcomes by edge
+# outcomes by scenario and edge
 dict for {key list} $outcomes {
   set counts {}
   foreach outcome $list { dict incr counts $outcome }
   set parts {}
   dict for {outcome count} $counts { lappend parts "$count $outcome" }
-  puts "reset-windows: $key: [join $parts {, }]"
+  set passed [llength [lsearch -all [dict get $verdicts $key] PASS]]
+  puts "reset-windows: $key: $passed of [llength $list] pass; [join $parts {, }]"
 }
 
 set done [clock seconds]

@@ -108,6 +108,12 @@ endmodule
     pcc_window_flop u_flop (.clk(CLK), .d(D), .set_n(SETN), .reset_n(RESETN), .qn(QN)); \
   endmodule
 
+// scan flops: the scan input is windowed like data, through the same next state
+`define PCC_WINDOW_SDF(name) \
+  module name (output QN, input CLK, D, SE, SI); \
+    pcc_window_flop u_flop (.clk(CLK), .d(SE ? SI : D), .set_n(1'b1), .reset_n(1'b1), .qn(QN)); \
+  endmodule
+
 `define PCC_WINDOW_ICG(name) \
   module name (output GCLK, input CLK, ENA, SE); \
     pcc_window_gate u_gate (.clk(CLK), .enable(ENA || SE), .gclk(GCLK)); \
@@ -129,6 +135,20 @@ endmodule
 `PCC_WINDOW_DFFASR(DFFASRHQNx1_ASAP7_75t_L)
 `PCC_WINDOW_DFFASR(DFFASRHQNx1_ASAP7_75t_SL)
 
+// scan flops
+`PCC_WINDOW_SDF(SDFHx1_ASAP7_75t_R)
+`PCC_WINDOW_SDF(SDFHx1_ASAP7_75t_L)
+`PCC_WINDOW_SDF(SDFHx1_ASAP7_75t_SL)
+`PCC_WINDOW_SDF(SDFHx2_ASAP7_75t_R)
+`PCC_WINDOW_SDF(SDFHx2_ASAP7_75t_L)
+`PCC_WINDOW_SDF(SDFHx2_ASAP7_75t_SL)
+`PCC_WINDOW_SDF(SDFHx3_ASAP7_75t_R)
+`PCC_WINDOW_SDF(SDFHx3_ASAP7_75t_L)
+`PCC_WINDOW_SDF(SDFHx3_ASAP7_75t_SL)
+`PCC_WINDOW_SDF(SDFHx4_ASAP7_75t_R)
+`PCC_WINDOW_SDF(SDFHx4_ASAP7_75t_L)
+`PCC_WINDOW_SDF(SDFHx4_ASAP7_75t_SL)
+
 // clock gates
 `PCC_WINDOW_ICG(ICGx1_ASAP7_75t_R)
 `PCC_WINDOW_ICG(ICGx1_ASAP7_75t_L)
@@ -139,3 +159,9 @@ endmodule
 `PCC_WINDOW_ICG(ICGx3_ASAP7_75t_R)
 `PCC_WINDOW_ICG(ICGx3_ASAP7_75t_L)
 `PCC_WINDOW_ICG(ICGx3_ASAP7_75t_SL)
+`PCC_WINDOW_ICG(ICGx5_ASAP7_75t_R)
+`PCC_WINDOW_ICG(ICGx5_ASAP7_75t_L)
+`PCC_WINDOW_ICG(ICGx5_ASAP7_75t_SL)
+`PCC_WINDOW_ICG(ICGx8DC_ASAP7_75t_R)
+`PCC_WINDOW_ICG(ICGx8DC_ASAP7_75t_L)
+`PCC_WINDOW_ICG(ICGx8DC_ASAP7_75t_SL)
