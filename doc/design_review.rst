@@ -515,28 +515,11 @@ zero-delay simulation cannot reach them.
        still low, so ``send_seen`` follows the toggle without a load and the core keeps THRESHOLD 0x2A0 while the
        register reads 0x180. Release 1.4 loads it at the third edge.
      - high
-     - The load's mask is the OR of the synchronizer and its seen copy, starting at the seen copy's fall and ending at
-       the synchronizer's release, both at clk_core edges.
+     - The load's mask was the OR of the synchronizer and its seen copy, starting at the seen copy's fall and ending
+       at the synchronizer's release. Release 1.6 takes the seen copy alone (W1), and the case rests on clk_adc
+       running through a register reset (W2).
      - the case in simulation on the mended RTL (0, 1 and 2 writes before the reset); ``make eco-equiv-1-5`` on the
        routed netlist; R19
-   * - V2
-     - ``rst_reg_n`` falling 30 ps before the clk_reg edge that sends a write of THRESHOLD 0x07F over 0x180: the send
-       registers sit behind two clock gates that resolve apart, so ``send_threshold`` holds 0x02C. For pulses under
-       about 7 ns in listen mode and 8 ns at full rate the core's mask has ended when the reset clears the send toggle,
-       and the core loads 0x02C for about 30 ns until the resend. Release 1.4 does the same.
-     - medium
-     - None in this release: the register side's own reset masks the send, which the change to other domains' resets
-       does not cover, and the mend (an edge-aligned copy of the register reset for the whole register side) would
-       let the port acknowledge requests for one or two cycles after ``rst_reg_n`` falls. The specification and the
-       interface specification state the case.
-     - open, README and R19
-   * - V3
-     - ``rst_reg_n`` falling in the setup window of the clk_reg edge that serves a read: ``reg_ack`` and the 32
-       ``reg_rdata`` flops resolve apart, so a read can be acknowledged with part of its data cleared, and ``wake``
-       can stay high one cycle longer.
-     - low
-     - None in this release, as V2. The interface specification's reset table states it.
-     - open, README and R19
    * - V4
      - A core reset released while clk_adc is stopped in listen mode: the register side's seen copy ends and its toggle
        stages take the core's toggle before the core can clear it, and again when clk_adc restarts, so SWEEPS counts
@@ -544,3 +527,60 @@ zero-delay simulation cannot reach them.
      - low
      - The integration notes require clk_adc to run while ``rst_core_n`` rises and until the core is out of reset.
      - integration notes, Resets
+
+Review of the release 1.6 change
+--------------------------------
+
+The change that takes the register side's own reset through a second synchronizer and holds the FIFO's read side after
+a core reset, as a functional ECO on release 1.5's layout, was reviewed once its first version had been patched, laid
+out and signed off on a working build, against the patched RTL and bench, the specification (Resets and crossings),
+the interface specification (Register port, Where requests meet, Resets), the integration notes, the ECO scripts and
+their logs and the sign-off configuration, for a remaining register that a reset's fall between edges half-updates, a
+configuration that the core takes but software never wrote, a FIFO that fills or loses words, and checks that the
+bench patch weakened. The cases were run on the routed netlist with the window models of ``make reset-windows`` and on
+the RTL with the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Listen mode, a write of THRESHOLD 0x07F over 0x180 sent at a clk_reg edge; a 0.1 ns ``rst_reg_n`` pulse just
+       after it, and a second one 30 ps before the clk_core edge of the load. The load's mask, the OR of
+       ``u_rst_reg_core`` and its seen copy, falls between edges while the seen copy of the first pulse is low, and the
+       three clock gates of the core's configuration resolve apart: THRESHOLD 0x069, 0x055, 0x0F0, 0x08D, 0x03E or
+       0x193 in 6 of 8 seeds, held for about 50 ns. Release 1.5 does the same.
+     - medium
+     - The mask is the seen copy alone, from flops only. The resend that V1 protected, which waited while clk_core was
+       stopped, now needs clk_adc to run through a register reset (W2).
+     - ``make reset-windows``, scenario ``double``; R21
+   * - W2
+     - Listen mode, a send whose change the core's synchronizer has taken when clk_adc stops; a short ``rst_reg_n``
+       pulse; the register side clears its toggle, finds it equal to the stale acknowledge and resends; clk_adc
+       resumes 30 ps after the resend's edge, and the core loads on the old change while the send registers change:
+       THRESHOLD 0x017 in one seed, held until the next write in 4 of 8 seeds. Release 1.5 does the same.
+     - medium
+     - The integration notes require clk_adc to run in listen mode from the fall of ``rst_reg_n`` until the core has
+       taken the reset configuration; clk_adc is the clock that always runs. A register reset that kept the toggle
+       while a send is in flight would leave the toggle unknown in four-state simulation after power-up.
+     - integration notes, Resets
+   * - W3
+     - The bench patch moved the long register reset's request by one edge more than the new timing needs, and no run
+       took a request between the fall of ``rst_reg_n`` and the register side's entry into reset.
+     - low
+     - The long reset's request is raised after the third edge again, and each short register reset reads STATUS
+       before the side enters reset (the values before the reset, with the normal wait) and again in the first cycle
+       after the reset ends.
+     - bench reset_reg run
+
+Lesser points taken: the reset crossing entry's reason no longer says that the reset inputs clear the clock selector's
+flops (the selector's own synchronizers do), and it states how each FIFO side's reader is held and that a word that
+the core reads at an ingress reset's fall is dropped by the fold restart. Not changed: the two new flops are not in
+scan, as the other synchronizers; they were legalized 8.9 um apart with an inverter between them, at 9.5 ns of setup
+slack; and at power-up ``reg_ack`` and ``wake`` hold their initial state until the third clk_reg edge with
+``rst_reg_n`` low instead of the first, which the four-state check of outputs after reset still passes.

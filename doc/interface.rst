@@ -269,6 +269,10 @@ Where requests meet
        before it reaches the selector may cause no switch.
    * - Two writes to the same register in consecutive requests
      - They take effect in order; the second value remains.
+   * - A request while ``rst_reg_n`` falls
+     - A request taken before the register side enters reset (Resets) is acknowledged with the whole value, and a
+       write taken there is sent to the core whole. A request still pending when the register side enters reset is
+       taken at its first edge out of reset. A request is never acknowledged with part of its data.
 
 Mode switch
 ~~~~~~~~~~~
@@ -282,10 +286,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own clock domain, two edges after the
-reset input rises. The domain therefore acts from the third edge of its clock after the rise, or from the second or
-the fourth if the rise meets the synchronizer's removal or recovery window at an edge. A request pending then is
-taken at that clk_reg edge and acknowledged in the cycle after it, and the first ADC word taken after ``rst_adc_n`` is
-the one at that clk_adc edge.
+reset input rises. The ingress and the core therefore act from the third edge of their clock after the rise, or from
+the second or the fourth if the rise meets the synchronizer's removal or recovery window at an edge. The register side
+takes its reset through a second synchronizer, so that it enters and leaves reset at clk_reg edges, and acts from the
+fifth clk_reg edge after ``rst_reg_n`` rises (the fourth or the sixth at a window). A request pending then is taken at
+that clk_reg edge and acknowledged in the cycle after it, and the first ADC word taken after ``rst_adc_n`` is the one at
+the ingress's first edge out of reset.
 
 A reset input must stay low for at least its minimum pulse below, and any pulse at or above it takes the block through
 that reset as the table states. Each minimum is the kit's pulse-width limit on the reset
@@ -335,17 +341,16 @@ What a reset of one domain alone does:
        input's path to its synchronizers, which the constraints hold under 943 ps, for the clock insertion delays and
        for a synchronizer stage that resolves late.
    * - ``rst_reg_n``
-     - Every register takes its reset value at the first clk_reg edge after ``rst_reg_n`` falls, and from that edge
-       ``reg_ack`` and ``wake`` stay low until the register side is out of reset. If the fall meets the setup window
-       of that edge, each register takes its reset value at it or at the next, so a read acknowledged at it can
-       return part of its data as 0 and ``wake`` can stay high one cycle longer.
+     - The register side enters reset at the third clk_reg edge after ``rst_reg_n`` falls, or at the fourth if the
+       fall meets the setup window of the first, and every register takes its reset value at that edge. From it
+       ``reg_ack`` and ``wake`` stay low until the register side is out of reset. Before it the port works as before
+       the fall: a request taken there is acknowledged with the whole value of its register, a write takes effect, and
+       a configuration can be sent to the core.
      - The core receives the reset configuration once the register side is out of reset, so it returns to listen mode
-       through a normal switch and restarts its folds if FOLD changed. The register side sends it at the third to sixth
-       clk_reg edge after ``rst_reg_n`` rises, and the core takes it at the third or fourth clk_core edge after. Until
-       then the core keeps the configuration that it last took, or takes that of a write still on its way, each whole.
-       If ``rst_reg_n`` falls within the setup window of the clk_reg edge at which the register side sends a
-       configuration, the core can take a mix of that configuration and the one before until the reset configuration
-       arrives. A decision or sweep that completes during the register reset is lost.
+       through a normal switch and restarts its folds if FOLD changed. The register side sends it at the fifth to
+       eighth clk_reg edge after ``rst_reg_n`` rises, and the core takes it at the third or fourth clk_core edge after.
+       Until then the core keeps the configuration that it last took, or takes that of a write still on its way, each
+       whole. A decision or sweep that completes while the register side is in reset is lost.
 
 The first request after any reset is served normally: a request presented in the first cycle after ``rst_reg_n`` rises
 is acknowledged once the register side is out of reset.

@@ -549,7 +549,7 @@ Resets and crossings
 ``rst_adc_n``, ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released through a reset synchronizer
 in their own domain. Only the reset synchronizers and the clock selector registers have an asynchronous reset, because
 no ASAP7 scan flop has one, and these 23 flops are left out of the scan chains, as are the eight synchronizer flops of
-the selector that run on clk_pll and clk_adc alone and the seven flops that release 1.5 adds (below). Control registers,
+the selector that run on clk_pll and clk_adc alone and the nine flops that releases 1.5 and 1.6 add (below). Control registers,
 the toggles of the crossings among them, reset synchronously; datapath registers that are loaded before use have no
 reset.
 
@@ -572,7 +572,8 @@ A reset synchronizer's output falls as the reset input falls, at any time agains
 output of another domain's reset clears is cleared cleanly at the next edge, but a register that it only masks (a load
 enable, an event) would take the old or the new value bit by bit when the fall meets the register's setup window.
 Logic of that kind takes the other domain's reset from a seen copy instead, a second two-flop synchronizer in its own
-clock behind the reset synchronizer, which changes only at a clock edge:
+clock behind the reset synchronizer, which changes only at a clock edge. The register side takes its own reset in the
+same way:
 
 .. list-table::
    :header-rows: 1
@@ -587,12 +588,16 @@ clock behind the reset synchronizer, which changes only at a clock edge:
      - nothing
    * - ``u_rst_reg_core_seen``
      - clk_core
-     - the configuration load, with the reset synchronizer (below)
+     - the configuration load
      - nothing
    * - ``u_rst_core_adc_seen``
      - clk_adc
      - the FIFO write and the lost mark
      - the FIFO's write pointer and its read pointer synchronizer
+   * - ``u_rst_reg_seen``
+     - clk_reg
+     - the whole register side, as its synchronous reset
+     - nothing
 
 A seen copy starts two or three edges after the reset input falls and ends two edges after the reset synchronizer's
 output rises, four edges after the reset input rises. A register that it masks therefore takes a whole event, a whole
@@ -600,19 +605,25 @@ configuration or a whole FIFO word, or none. Words that the ingress writes after
 FIFO write follows it are never read, because the cleared pointer writes their slots again before the read side,
 itself cleared by the core reset, reaches them.
 
-The core's configuration load is masked by the OR of the register reset's seen copy and its synchronizer, so the mask
-starts at the seen copy's fall and ends at the synchronizer's release, both at clk_core edges. Ending it with the seen
-copy would mask the resend of a register reset that reached the core while clk_core was stopped (listen mode with
-clk_adc stopped), because the resend's load then comes at the third clk_core edge after the restart, when the seen
-copy is still low. The OR falls between clock edges only if a second ``rst_reg_n`` pulse falls within two clk_core
-edges of the first one's release.
+The core's configuration load is masked by the register reset's seen copy alone. A mask that also took the
+synchronizer's output would fall between clock edges when a second ``rst_reg_n`` pulse comes while the seen copy of a
+first one is still low, and the configuration's clock gates would resolve apart. With the seen copy alone, a resend
+that reached the core while clk_core was stopped (listen mode with clk_adc stopped) would be followed without a load,
+because its change reaches the compare at the third clk_core edge after the restart, while the seen copy is low. A
+register reset while clk_adc is stopped can also leave the register side's send toggle equal to the core's
+acknowledge while the core still holds an older change, so the resend's registers change under a pending load.
+clk_adc must therefore run from the fall of ``rst_reg_n`` until the register side has resent the configuration, as
+the integration notes require.
 
-Within its own domain a reset synchronizer's output is used directly, also as a mask of registers that it does not
-clear. These are loaded again before use, with one exception: the register side's send registers, which the core can
-take on a change of the send toggle before the resend after the register reset. When ``rst_reg_n`` falls within the
-setup window of the clk_reg edge at which a configuration is sent, each send register can take the old or the new
-value, and the core can take that mix a few clk_core cycles later and hold it until the reset configuration arrives
-(interface specification, Resets).
+In the ingress and the core a reset synchronizer's output is used directly, also as a mask of registers that it does
+not clear. Every register that it reaches is cleared again at the next edge or loaded again before its value is used,
+and what leaves the domain in the cycle of the fall is a single bit (the mode request) or is taken only by logic that
+the same reset holds at that time: the result toggle, whose compare the register side masks with ``u_rst_core_reg_seen``,
+and the FIFO pointers (below). The register side's acknowledge, read data, ``wake`` and configuration send leave their
+domain at the edge at which they are computed, so the register side takes its own reset from ``u_rst_reg_seen``. It
+enters reset at the third clk_reg edge after ``rst_reg_n`` falls, or the fourth if the fall meets the first edge's
+window, and leaves it at the fourth edge after ``rst_reg_n`` rises. Until it enters reset it answers requests and
+sends configurations as usual, each whole (interface specification, Resets).
 
 A sending side clears its pointer or toggle at the first edge of its own clock in reset, while the receiving side's
 view of that reset can end soon after the reset input rises. Each receiver covers the sender's first edge in reset:
@@ -622,13 +633,15 @@ view of that reset can end soon after the reset input rises. Each receiver cover
   register side's result toggle therefore passes three stages, which the seen copy clears together with the seen
   toggle, so the toggle reaches the compare no earlier than the mask takes effect, every stage and the core's toggle
   are 0 once the mask has held for an edge, and the change is never counted as a sweep.
-- The FIFO's read side stays clear for two more clk_core edges after its view of ``rst_adc_n`` ends (four in all,
-  3.8 ns at full rate), against the 2.0 ns in which the write side clears its pointer, so the read side never takes
-  the old write pointer.
+- The write side's pointer clear falls between clk_adc edges, so the pointer can be mixed after the first clk_adc edge
+  of either reset and is clear from the second, 2.0 ns after the fall at most. The FIFO's read side stays clear for
+  two more clk_core edges after its view of either reset ends (four clk_core edges after the reset input rises in
+  all, 3.8 ns at full rate), so it never takes the old or a mixed write pointer.
 - The write side's view of ``rst_core_n`` lasts two clk_adc cycles, which covers the read side's first clk_core edge.
-- The core's mask of ``rst_reg_n`` can end before the register side's first clk_reg edge in reset, so a short
-  register reset can make the core take the configuration that it was last sent once more, which changes nothing
-  but in the case of the send registers above.
+- The core's mask of ``rst_reg_n`` can end before the register side enters reset, so a short register reset can make
+  the core take the configuration that it was last sent once more, which changes nothing, because the send registers
+  change only at a clk_reg edge and only while the send toggle matches the core's acknowledge, and the core has
+  acknowledged every change when clk_adc runs.
 
 With the seen copies and these four measures, any reset pulse that the synchronizers see takes the block through the
 reset as the interface specification states, and the minimum pulses there come from the kit's pulse-width limits
@@ -845,3 +858,52 @@ the 3 nets of the removed gates and 3 neighbours that the router moved. signoff/
 block's limits, a frozen table that starts at release 1.4's ECO DEF and keeps the placement, ports, pins, pin order,
 outline and clock tree with the new clock sinks and the removed gates under except, the 40 um chip grid's feed, and
 goals of those figures.
+
+Functional ECO of release 1.6
+-----------------------------
+
+Release 1.6 adds the register side's second reset synchronizer ``u_rst_reg_seen``, clears the FIFO read side's hold
+by the core reset too, and masks the core's configuration load by the seen copy of the register reset alone (Resets
+and crossings), on release 1.5's routed layout as a functional ECO. Releases 1.1 to 1.5
+stay as released, so make rebuilds release 1.5's layout from this checkout, and the ECO stage (``make eco-1-6``) starts
+only if release 1.5's ECO DEF has the MD5 of release 1.5's release run. The RTL change is eco/rtl_1_6.patch, applied
+after the patches of releases 1.2, 1.4 and 1.5 to a copy in build/eco_1_6/. eco/bench_1_6.patch points the bench at
+that copy's cases and moves its register reset checks to the new edges: ``reg_ack`` and ``wake`` low from the fourth
+clk_reg edge with ``rst_reg_n`` low, and the first request after the reset acknowledged in the cycle after the fifth
+edge after the rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Logic
+   * - clocks
+     - ``u_rst_reg_seen`` (new, two stages)
+     - an inverter before each stage
+   * - FIFO
+     - ``u_rd_peer_hold`` (changed asynchronous clear)
+     - a NOR of the inverted outputs of ``u_rst_adc_core`` and ``u_rst_core`` in place of release 1.2's inverter of
+       ``u_rst_adc_core``
+   * - core configuration
+     - none
+     - the load reads the inverted output of ``u_rst_reg_core_seen`` in place of release 1.5's AND of it and
+       ``u_rst_reg_core``'s, which goes
+   * - loads moved
+     - every load of ``u_rst_reg``'s output, all in the register side
+     - to ``u_rst_reg_seen``'s output
+
+flow/pcc/eco_1_6_cone.tcl takes the patched netlist's cones of the two new flops back to registers, and
+flow/pcc/eco_1_6.tcl builds them in the base database by the method of release 1.2 after moving the loads, clocks each
+new flop from the leaf of ``u_rst_reg``, adds the NOR of the FIFO hold, and moves the load of release 1.5's mask gate
+to the seen copy. The two new flops are left out of the scan
+chains, as the reset synchronizers are, so the chains stay release 1.5's eight of 1,845. Base cells stay locked, fill
+comes out only around the new sites, and only the nets whose pins change are routed again.
+
+The goals were set before the first trial from the planned change: at most 8 cells added (the 2 flops, their 2
+inverters, the NOR and up to 3 hold buffers), 2 removed and 16 nets routed again. The mask change came after the first
+trial, from the review of the change, and stays within them: the final trial added 5 cells with no hold buffer and no
+new SLVT cell, removed release 1.2's inverter and release 1.5's mask gate, and routed 11 nets again.
+signoff/pcc_1_6.toml signs the ECO off with the block's limits, a frozen table that starts at release 1.5's ECO DEF and
+keeps the placement, ports, pins, pin order, outline and clock tree with the two new clock sinks and the two removed
+gates under except, the 40 um chip grid's feed, and those goals.

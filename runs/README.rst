@@ -332,3 +332,30 @@ the router's violations. Area is the synthesized or placed cell area with the SR
      -
      - 0 router, 0 deck markers beyond the stock rules in the default draw
      - 57,572 cells; IR 2.07% at p = 35 um; equal to R19's
+   * - first release 1.6 build at 29bb027, working sign-off
+     - R21
+     - sign-off
+     - +28.8 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0 router, 0 deck markers beyond the stock rules in the default draw
+     - 57,576 cells; review found W1 to W3
+   * - reset-windows, routed netlists (read, send, fifo, double added)
+     - R21
+     - netlist simulation
+     -
+     -
+     -
+     -
+     -
+     - release 1.5 129 of 144 runs pass, release 1.6 144 of 144
+   * - release run at 9c8d6a3 (release 1.6)
+     - R21
+     - sign-off
+     - +28.8 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0 router, 0 deck markers beyond the stock rules in the default draw and seeds 1 to 8
+     - 57,575 cells; IR 2.07% at p = 35 um

@@ -23,6 +23,7 @@ module reset_windows_tb;
   localparam real PULSE = 5.0;
   localparam real SEND_PULSE = 0.5;
   localparam real FIFO_PULSE = 0.15;
+  localparam real DOUBLE_PULSE = 0.1;
 
   // configuration written against the reset values
   localparam logic [11:0] NEW_THRESHOLD  = 12'h2C8;
@@ -76,6 +77,7 @@ module reset_windows_tb;
   wire [2:0]  core_fold = ~`PCC_FOLD ;
   wire        core_mode = ~`PCC_MODE ;
   wire        send_toggle = ~`PCC_SEND_TOGGLE ;
+  wire        send_seen = ~`PCC_SEND_SEEN ;
   wire [3:0]  wr_bin = ~`PCC_WR_BIN ;
   wire [3:0]  wr_gray = ~`PCC_WR_GRAY ;
   wire [3:0]  rd_bin = ~`PCC_RD_BIN ;
@@ -655,6 +657,7 @@ module reset_windows_tb;
 
   // the core's configuration at every clk_core edge while watched
   bit      config_watch = 1'b0;
+  realtime config_start = -1.0;
   config_t config_last;
   string   config_labels = "";
   string   config_changes = "";
@@ -681,7 +684,7 @@ module reset_windows_tb;
     config_labels = first ? label : {config_labels, ", ", label};
     if (!first)
       config_changes = {config_changes, config_changes == "" ? "" : ", ", faults == "" ? label : faults.substr(1,
-                        faults.len() - 1), $sformatf(" from %0.1f ns", $realtime - fall_time)};
+                        faults.len() - 1), $sformatf(" from %0.1f ns", $realtime - config_start)};
     $display("reset-windows: core   %s at %0.4f ns", config_text(seen), $realtime);
     config_last = seen;
   endfunction
@@ -711,6 +714,7 @@ module reset_windows_tb;
         begin
           #(target - LEAD - $realtime);
           config_watch = 1'b1;
+          config_start = $realtime;
           follow_config(1'b1);
         end
       join_none
@@ -746,6 +750,103 @@ module reset_windows_tb;
     kept = expected == RESET_CONFIG ? "reset configuration" : "written configuration";
     check("reset_config", seen == expected, seen == expected ? {kept, " 40 clk_reg cycles after the reset"} :
           $sformatf("%s against %s", config_text(seen), config_text(expected)));
+  endtask
+
+  // two register resets, the second at the clk_core edge that loads a THRESHOLD write
+  realtime seen_edge = -1.0;
+  logic    seen_last = 1'b0;
+
+  always @(posedge clk_core) begin
+    #0.001;
+    if (send_seen != seen_last) seen_edge = $realtime - 0.001;
+    seen_last = send_seen;
+  end
+
+  function automatic realtime next_adc_edge(realtime t);
+    real first = 0.3 + ADC_HALF;
+    return first + ADC_PERIOD * ($floor((t - first) / ADC_PERIOD) + 1.0);
+  endfunction
+
+  task automatic scenario_double();
+    realtime send_edge, first_core, first_fall, load_edge, edge_before, edge_after, target, started;
+    realtime recorded_send, recorded_fall;
+    config_t seen;
+    string   taken;
+    int      fd;
+
+    power_up_reset();
+    check("probe", core_config() == RESET_CONFIG, $sformatf("core holds %s after reset", config_text(core_config())));
+
+    // the send must leave room for the first pulse before the next clk_core edge
+    do @(posedge clk_reg);
+    while (next_adc_edge($realtime) - $realtime < 1.2 || next_adc_edge($realtime) - $realtime > 1.8);
+    started = $realtime;
+    fork
+      reg_write(ADDR_THRESHOLD, 32'(SEND_CONFIG.threshold));
+    join_none
+    wait (toggle_edge > started);
+    send_edge = toggle_edge;
+    first_core = next_adc_edge(send_edge + pcc_window::WIDTH);
+    first_fall = clear_time(first_core - 0.6);
+    if (first_fall > first_core - CLEARANCE)
+      $fatal(1, "reset-windows: no room for the first reset between %0.4f and %0.4f ns", send_edge, first_core);
+
+    if (reference_file != "") begin
+      fd = $fopen(reference_file, "r");
+      if (fd == 0 || $fscanf(fd, "%f %f %f %f %f", recorded_send, recorded_fall, edge_before, load_edge,
+                             edge_after) != 5)
+        $fatal(1, "reset-windows: cannot read %s", reference_file);
+      $fclose(fd);
+      if (send_edge - recorded_send > 0.0005 || recorded_send - send_edge > 0.0005 ||
+          first_fall - recorded_fall > 0.0005 || recorded_fall - first_fall > 0.0005)
+        $fatal(1, "reset-windows: send at %0.4f ns and first reset at %0.4f ns differ from the reference", send_edge,
+               first_fall);
+    end
+
+    // first reset
+    #(first_fall - $realtime);
+    if (reference_file != "") begin
+      config_watch = 1'b1;
+      config_start = $realtime;
+      follow_config(1'b1);
+    end
+    rst_reg_n = 1'b0;
+    #(DOUBLE_PULSE) rst_reg_n = 1'b1;
+
+    if (reference_file == "") begin
+      wait (seen_edge > first_fall);
+      load_edge = seen_edge;
+      edge_before = core_edge_before;
+      @(posedge clk_core);
+      edge_after = $realtime;
+      #0.1;
+      seen = core_config();
+      taken = seen == SEND_CONFIG ? "core took the write" : seen == RESET_CONFIG ? "load masked" :
+              config_text(seen);
+      check("reference", edge_before > first_fall && (seen == SEND_CONFIG || seen == RESET_CONFIG) &&
+            pcc_window::draws == 0,
+            $sformatf("send at %0.4f ns, first fall at %0.4f ns, load edge at %0.4f ns (%0.4f, %0.4f), %s, %0d draws",
+                      send_edge, first_fall, load_edge, edge_before, edge_after, taken, pcc_window::draws));
+      fd = $fopen(record_file, "w");
+      $fdisplay(fd, "%0.4f %0.4f %0.4f %0.4f %0.4f", send_edge, first_fall, edge_before, load_edge, edge_after);
+      $fclose(fd);
+      return;
+    end
+
+    // second reset
+    target = edge_offset < 0 ? edge_before : edge_offset > 0 ? edge_after : load_edge;
+    pulse_reset("rst_reg_n", target, DOUBLE_PULSE);
+    check_clearance(1'b0);
+    repeat (60) @(posedge clk_reg);
+    config_watch = 1'b0;
+    #0.1;
+    seen = core_config();
+
+    check("fields", config_mixes == 0,
+          config_changes == "" ? config_labels : {config_labels, " (", config_changes, ")"});
+    check("reset_config", seen == RESET_CONFIG, seen == RESET_CONFIG ?
+          "reset configuration 60 clk_reg cycles after the second reset" :
+          $sformatf("%s against %s", config_text(seen), config_text(RESET_CONFIG)));
   endtask
 
   // core reset at full rate at the clk_adc edge of a FIFO write
@@ -906,6 +1007,7 @@ module reset_windows_tb;
     else if (scenario == "config") scenario_config();
     else if (scenario == "read") scenario_read();
     else if (scenario == "send") scenario_send();
+    else if (scenario == "double") scenario_double();
     else if (scenario == "fifo") scenario_fifo();
     else $fatal(1, "reset-windows: no scenario %s", scenario);
 

@@ -53,8 +53,8 @@ if {![regexp {\n\s*(\S+)\s+\\u_clocks\.u_core_or\.u_cell\s+\(([^;]*)\);} $text m
 }
 set registers {
   THRESHOLD u_core_cfg.threshold 12 PEAK_FLOOR u_core_cfg.peak_floor 28 FOLD u_core_cfg.fold 3 MODE u_core_cfg.mode 0
-  SEND_TOGGLE u_regs.send_toggle 0 WR_BIN u_fifo.wr_bin 4 WR_GRAY u_fifo.wr_gray 4 RD_BIN u_fifo.rd_bin 4
-  RD_GRAY u_fifo.rd_gray 4
+  SEND_TOGGLE u_regs.send_toggle 0 SEND_SEEN u_core_cfg.send_seen 0 WR_BIN u_fifo.wr_bin 4 WR_GRAY u_fifo.wr_gray 4
+  RD_BIN u_fifo.rd_bin 4 RD_GRAY u_fifo.rd_gray 4
 }
 set probe [open $out/probe.vh w]
 puts $probe "`define PCC_CLK_CORE dut.$clk_core"
@@ -169,7 +169,7 @@ proc line {lines pattern} {
 }
 
 # references: the edge under test of each scenario
-set scenarios {sweep config read send fifo}
+set scenarios {sweep config read send double fifo}
 set jobs {}
 foreach scenario $scenarios {
   lappend jobs [list ${scenario}_reference "+scenario=$scenario +record=$out/$scenario.ref +quiet"]
@@ -201,6 +201,9 @@ puts "reset-windows: read runs: rst_reg_n falls 30 ps before the clk_reg edge th
 puts "reset-windows: send runs: rst_reg_n falls 30 ps before the clk_reg edge that sent THRESHOLD 0x07F in the\
       reference (edge 0) or one cycle before or after it, for 0.5 ns; the core's configuration is checked at every\
       clk_core edge"
+puts "reset-windows: double runs: a first rst_reg_n pulse of 0.1 ns falls after the clk_reg edge that sent THRESHOLD\
+      0x07F, and a second falls 30 ps before the clk_core edge at which the core's seen toggle followed the send in the\
+      reference (edge 0) or one cycle before or after it; the core's configuration is checked at every clk_core edge"
 puts "reset-windows: fifo runs: at full rate rst_core_n falls 30 ps before the clk_adc edge of a FIFO write in the\
       reference (edge 0) or one cycle before or after it, for 0.15 ns; the pointers' steps are counted"
 set jobs {}
@@ -219,8 +222,10 @@ proc detail {lines check} {
 }
 
 # check lines of each scenario that give a run's outcome, and those that follow it on the run's line
-set outcome_checks {sweep registers config fields read {ack read_data} send fields fifo counts}
-set text_checks {sweep {} config reset_config read second_read send reset_config fifo {pointers clears}}
+set outcome_checks {sweep registers config fields read {ack read_data} send fields double fields fifo counts}
+set text_checks {
+  sweep {} config reset_config read second_read send reset_config double reset_config fifo {pointers clears}
+}
 
 set failed {}
 set outcomes {}
