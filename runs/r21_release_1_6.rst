@@ -124,6 +124,9 @@ The release run's ``make reset-windows`` had the five scenarios of 9c8d6a3. The 
 the whole check with six scenarios passes 144 of 144 runs on the working build's routed netlist, which has the release
 run's DEF, and fails 15 of 144 on release 1.5's. ``make eco-xcheck-1-6``: PASS, 285 samples, none unknown.
 
+``.ci/run`` on a fresh clone of 63ddfad with an empty ``build/`` and no home folder: status 0 in 18 minutes 20 s
+on 8 threads (release 1.6's function checks and four-state check among them).
+
 DRC of the changed windows
 --------------------------
 

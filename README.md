@@ -237,8 +237,8 @@ eco/ to a copy and runs the same checks of the current release with release 1.4'
 stitching and detailed placement, runs `signoff run --early` on the placed DEF, proves the placed netlist equal to the
 RTL, and holds the layout to the floorplan and scan targets. The function checks of releases 1.2 and 1.4 (`make
 eco-function`, `make eco-function-1-4`, `make eco-function-1-5`) left CI at releases 1.5 and 1.6, which kept it near
-its aim of 20 minutes; they run by hand. On a fresh clone of 55de18b with an empty `build/`, `.ci/run` took 20 minutes
-on 6 threads (R20).
+its aim of 20 minutes; they run by hand. On a fresh clone of 63ddfad with an empty `build/` and no home folder,
+`.ci/run` passed in 18 minutes on 8 threads (R21).
 
 `make signoff` rebuilds release 1.1's database from a clean checkout to the routed, filled and streamed layout, ECO
 included, checks its MD5, runs release 1.2's functional ECO (`make eco-1-2`), release 1.3's metal-only ECO (`make
